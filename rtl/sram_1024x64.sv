@@ -60,9 +60,19 @@ module sram_1024x64 (
 
   assign violation = (change && (access || access_last)) || (change_last && access);
 
-  // The rule holds from the first reset on, since a power-up state is not an access
+  // The rule holds from the first reset on, since a power-up state is not an access. The
+  // reset input alone can't tell: a reset synchronizer may power up released while the
+  // reset is still held ahead of it, so the first reset is remembered here.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (violation !== 1'b1)
         else $error("sram_1024x64: access next to a bist_en change");
     end
