@@ -17,10 +17,28 @@ foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Slew and load were repaired with margins at the global route, yet routed wires still took
+# an SRAM address pin over its slew limit, so they are repaired again on the extracted wires.
 # Setup and hold are repaired where the extracted wires miss, with no margin, so that a level
-# that meets timing keeps its wires. Slew and load were repaired with margins at the global
-# route.
+# that meets timing keeps its wires.
 global_route -start_incremental
+# The resizer counts the route stage's antenna diodes as loads against the fanout limit, and
+# sign-off does not: with them on their nets, this repair put 26 slow fanout buffers into a
+# select net, which cost 1.6 ns of setup. The diodes are off their nets meanwhile.
+set diode_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(ANTENNA_DIODE)} {
+    set pin [$inst findITerm A]
+    if {[$pin getNet] ne "NULL"} {
+      lappend diode_pins [list $pin [$pin getNet]]
+      $pin disconnect
+    }
+  }
+}
+repair_design -match_cell_footprint
+foreach entry $diode_pins {
+  [lindex $entry 0] connect [lindex $entry 1]
+}
 repair_timing -setup -verbose
 repair_timing -hold -verbose
 

@@ -6,6 +6,8 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set lockup_master [$db findMaster sg13g2_dllrq_1]
 set tie_master [$db findMaster sg13g2_tiehi]
+# The flow's port buffers are placed before the stitch, so a chain end gets one of its own
+set port_buffer_master [$db findMaster sg13g2_buf_2]
 
 proc center {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -329,7 +331,19 @@ for {set group 0} {$group < $chains} {incr group $per_group} {
       [$partition findITerm "scan_out\[$segment\]"] connect $exit
       [lindex $scan_outputs $chain] connect $exit
     } else {
-      [lindex $scan_outputs $chain] connect $data
+      # Chain end to the scan output through a port buffer beside the pin
+      set port [lindex $scan_outputs $chain]
+      set buffer [odb::dbInst_create $block $::port_buffer_master scan_out_buffer_$chain]
+      [$buffer findITerm A] connect $data
+      set exit [odb::dbNet_create $block "scan_out_port_$chain"]
+      [$buffer findITerm X] connect $exit
+      $port connect $exit
+      lassign [center [$port getBBox]] x y
+      set core [$block getCoreArea]
+      set x [expr {min(max($x, [$core xMin]), [$core xMax] - 2000)}]
+      set y [expr {min(max($y, [$core yMin]), [$core yMax] - 4000)}]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
     }
     puts [format "Chain %2d: %4d scan flops, %4d joined, %d lockup latches" \
       $chain [lindex $share $chain] [expr {[lindex $share $chain] + [lindex $segment_length $chain]}] \
