@@ -24,5 +24,20 @@ partition harness, depths 2, 4, 8        129 of 147  147 of 147
 =======================================  ==========  ==========
 
 The sweeps ran in scratch harnesses outside the repository. The project's bench had
-passed before the fix, because its runs never met the two cycles. A bench run that forces
-a hand-over against a row start is still to be added.
+passed before the fix, because its runs never met the two cycles. The bench's bursty run
+now forces them through the ports: it stops the sink near the end of a line, holds one row
+of stage 6 to 1, and releases the sink and then the row at set offsets, five times in the
+run. Counted with a probe in the slot table (outside the bench, which runs on netlists
+too), the row start meets the hand-over in the same cycle once in each slice, and falls
+between 4 cycles before and 7 cycles after it otherwise. With the slot table from before
+the fix the run stalls behind the empty closed set:
+
+.. code-block:: text
+
+   ERROR 801049.4 ns, clk cycle 84108: run 2 stalled before the drain hand-over of line 2: output at line 2 word 1900, adc0 at row 416 beat 0
+   BENCH FAIL: 1 errors
+
+The offsets are tuned to the present drain path. The bench cannot see the coincidence
+from the ports, so a change of more than a few cycles in the latency from the sink to the
+hand-over would let the run miss it without a report; the probe has to be run again after
+such a change.

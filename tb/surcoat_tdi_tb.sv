@@ -421,6 +421,8 @@ module surcoat_tdi_tb;
   bit          out_bursty;
   int          out_burst;
   int          out_stall = 0;
+  int          stall_line = -1;
+  int          stall_word;
   bit          out_ready_next;
   bit          vectors_on;
   logic [63:0] vectors [0:MAX_LINES*LINE_WORDS-1];
@@ -483,6 +485,10 @@ module surcoat_tdi_tb;
       end
       if (out_ready) begin
         take_word();
+        if (out_on && out_line == stall_line && out_word == stall_word) begin
+          out_stall = 1000000;
+          stall_line = -1;
+        end
       end
       stall_last = !out_ready;
       stalled_word = {out_data, out_first, out_last};
@@ -1337,9 +1343,79 @@ module surcoat_tdi_tb;
     end
   endtask
 
+  // Stop word of the sink, which leaves the last groups of the round in every slice to read
+  localparam int HANDOVER_WORD = 1900;
+  localparam int HANDOVER_SETTLE = 300;
+
+  // Round hand-over in the cycle in which a row of stage 6 to 1 starts. The sink stops at a word
+  // near the end of output line g, while the buses take the rows of period g + 11 up to a held
+  // one and fall idle. Once the sink is released, slice p hands its next round to the drain a
+  // fixed number of cycles later, four cycles after slice p - 1, because the frames of the last
+  // group come one slice after another. The held row follows at the given offset, and bus p adds
+  // 4p cycles and a step of 0 to 3 to its first beat, so that each call covers four neighbouring
+  // offsets, one in each slice.
+  task automatic drain_handover(input int line, input int index, input int offset, input int step);
+    int     held_row;
+    longint since;
+    bit     reached;
+    held_row = 32 * (line + 11) + index;
+
+    // stall point and held row
+    @(negedge clk);
+    hold_period = line + 11;
+    hold_index = index;
+    stall_word = HANDOVER_WORD;
+    stall_line = line;
+    since = cycle;
+    do begin
+      @(posedge clk);
+      reached = stall_line < 0;
+      for (int p = 0; p < 4; p++) begin
+        reached &= beats_taken[p] == held_row * ROW_BEATS && !adc_busy[p];
+      end
+    end while (!reached && cycle < since + 40000);
+    if (!reached) begin
+      error($sformatf("run %0d stalled before the drain hand-over of line %0d: output at line %0d word %0d, adc0 at row %0d beat %0d", run_number, line, out_line, out_word, beats_taken[0] / ROW_BEATS, beats_taken[0] % ROW_BEATS));
+      finish_bench();
+    end
+    clk_wait(HANDOVER_SETTLE);
+
+    // sink, then the held row
+    @(negedge clk);
+    adc_pace = PACE_FULL;
+    row_ready_random = 1'b0;
+    for (int p = 0; p < 4; p++) begin
+      adc_skew[p] = 6'(4 * p + (p + step) % 4);
+    end
+    out_bursty = 1'b0;
+    out_stall = 0;
+    repeat (offset) @(negedge clk);
+    hold_period = -1;
+    since = cycle;
+    do begin
+      @(posedge clk);
+      reached = 1'b1;
+      for (int p = 0; p < 4; p++) begin
+        reached &= beats_taken[p] > held_row * ROW_BEATS;
+      end
+    end while (!reached && cycle < since + 2000);
+    if (!reached) begin
+      error($sformatf("held row %0d of period %0d not started after the drain hand-over", index, line + 11));
+      finish_bench();
+    end
+    @(negedge clk);
+    adc_pace = PACE_GAPPY;
+    row_ready_random = 1'b1;
+    adc_skew = '{default: 6'd0};
+    out_bursty = 1'b1;
+  endtask
+
   // Nine lines, so that stage-0 rows of lines 8 and up find their slot; sink stalls longer
-  // than a period hold the drain back, so that those rows must wait for it
+  // than a period hold the drain back, so that those rows must wait for it, and round
+  // hand-overs meet row starts
   task automatic test_bursty();
+    logic [15:0] value;
+    int          polls;
     adc_pace = PACE_GAPPY;
     out_bursty = 1'b1;
     row_ready_random = 1'b1;
@@ -1384,15 +1460,33 @@ module surcoat_tdi_tb;
       out_stall = 0;
     end
 
-    for (int period = 14; period <= 17; period += 3) begin
-      wait (req_period == period);
-      @(negedge clk);
-      out_stall = int'($urandom_range(4000, 2500));
-    end
+    // Round hand-overs, with sink stalls longer than a period in periods 14 and 17. A set
+    // handed over as a row starts must leave no empty closed set behind, or the next round is
+    // empty and never ends. The offsets put the row start of each slice once in the cycle of its
+    // hand-over, and otherwise up to 4 cycles before it and up to 7 after.
+    drain_handover(1, 9, 46, 3);
+    drain_handover(2, 6, 53, 1);
+    wait (req_period == 14);
+    @(negedge clk);
+    out_stall = int'($urandom_range(4000, 2500));
+    drain_handover(4, 13, 49, 3);
+    drain_handover(5, 18, 47, 0);
+    wait (req_period == 17);
+    @(negedge clk);
+    out_stall = int'($urandom_range(4000, 2500));
+    drain_handover(7, 23, 46, 2);
     finish_run();
     expect_reg(ADDR_STATUS, 16'(1 << STATUS_OVERRUN), 16'(1 << STATUS_OVERRUN), "OVERRUN after an early row_sync");
     reg_write(ADDR_STATUS, 16'h0004);
     expect_reg(ADDR_STATUS, 16'h0007, 16'h0000, "OVERRUN cleared");
+
+    // slices and output path idle, so that a START would be taken
+    polls = 0;
+    do begin
+      reg_read(ADDR_STATUS, value);
+      polls++;
+    end while (!value[STATUS_IDLE] && polls < 8);
+    check(value[STATUS_IDLE], $sformatf("STATUS %h after run 2: not idle", value));
   endtask
 
   task automatic test_warmup();
@@ -2503,7 +2597,8 @@ module surcoat_tdi_tb;
       "mbist_fault":   limit_us = 400.0;
       "warmup", "tap": limit_us = 800.0;
       "mbist_reset":   limit_us = 1000.0;
-      "workload", "bursty": limit_us = 1200.0;
+      "workload":      limit_us = 1200.0;
+      "bursty":        limit_us = 2100.0;
       "framing":       limit_us = 1500.0;
       "mbist_imaging": limit_us = 2400.0;
       default:         limit_us = 1800.0;
