@@ -162,9 +162,35 @@ foreach {check side} {setup max hold min} {
 if {[llength $unannotated]} {
   lappend failures "[llength $unannotated] drivers not or partly annotated, first: [lrange $unannotated 0 2]"
 }
-if {!$clean} {
+# check_setup lists a register behind the test clock mux under 'multiple clocks' although case
+# analysis has disabled the mux's other input, so that warning stands only for pins where the
+# timer itself propagates more than one clock. Every other line of the report fails.
+set kept {}
+set section ""
+foreach line $setup_report {
+  if {[regexp {^Warning: There (are|is) [0-9]+ register/latch pins? with multiple clocks\.$} $line]} {
+    set section multiple
+    set listed {}
+  } elseif {$section eq "multiple" && [regexp {^  (\S+)$} $line -> name]} {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      lappend kept "multiple clocks at $name, a pin that the timer can't find"
+    } elseif {[llength [get_property $pin clocks]] > 1} {
+      lappend kept "multiple clocks at $name: [lmap clock [get_property $pin clocks] {get_name $clock}]"
+    } else {
+      incr single
+    }
+  } else {
+    set section ""
+    lappend kept $line
+  }
+}
+if {[info exists single]} {
+  puts "check_setup: $single register/latch pins listed with multiple clocks carry one clock once case analysis is applied"
+}
+if {[llength $kept] || (!$clean && ![info exists single])} {
   puts [join $setup_report \n]
-  lappend failures "check_setup: [join [lrange $setup_report 0 2] {; }]"
+  lappend failures "check_setup: [join [lrange $kept 0 2] {; }]"
 }
 
 report_checks -path_delay max -digits 3
