@@ -56,6 +56,12 @@ Software must keep that spacing and reads a register with two read packets. It
 writes RUN_LINES and the four fractions before a START and checks
 STATUS.START_REFUSED after it.
 
+The ring pins are timed against the ``ring_clk`` pin in every mode, with half the
+ring period outside. With ``test_mode`` high the ring node runs on ``clk``,
+about 5 ns into the core tree at the slow corner, and each ring input passes a
+delay line of about 5.6 ns (slow) or 2.3 ns (fast) before the node. The tester
+may change the ring inputs at the ``ring_clk`` edge in every mode.
+
 TAP
 ===
 

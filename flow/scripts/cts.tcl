@@ -104,6 +104,12 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 
+# A level's own changes to the built tree (CTS_LEVEL_TCL), ahead of the reports and repair
+if {[info exists ::env(CTS_LEVEL_TCL)] && $::env(CTS_LEVEL_TCL) ne ""} {
+  source $::env(CTS_LEVEL_TCL)
+  estimate_parasitics -placement
+}
+
 # The tree as built, insertion delay and skew at each corner
 foreach corner $::env(CORNERS) {
   report_clock_latency -scenes $corner

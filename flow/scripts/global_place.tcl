@@ -16,12 +16,24 @@ global_placement {*}$place_args
 
 # A buffer at every port, then electrical repair
 estimate_parasitics -placement
+# Inputs that the flow's constraints hold constant (FLOW_CONSTANT_INPUTS, as PORT=VALUE) are
+# passed by buffer_ports and repair_design, but sign-off judges their slew and load in every
+# mode, so they are freed for the port buffers and the electrical repair
+set constant_inputs [expr {[info exists ::env(FLOW_CONSTANT_INPUTS)] ? $::env(FLOW_CONSTANT_INPUTS) : ""}]
+foreach entry $constant_inputs {
+  lassign [split $entry =] port value
+  unset_case_analysis [get_ports $port]
+}
 buffer_ports
 set repair_args {-match_cell_footprint}
 if {[info exists ::env(REPAIR_BUFFER_GAIN)]} {
   lappend repair_args -buffer_gain $::env(REPAIR_BUFFER_GAIN)
 }
 repair_design {*}$repair_args
+foreach entry $constant_inputs {
+  lassign [split $entry =] port value
+  set_case_analysis $value [get_ports $port]
+}
 
 # Setup repair on the placed netlist. Hold waits for the clock tree.
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -match_cell_footprint

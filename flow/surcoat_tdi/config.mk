@@ -40,6 +40,10 @@ export REALIGN_GAP = 300
 export REALIGN_SPACING = 40
 export TIE_FANOUT = 8
 
+# test_mode is held at 0 by the flow's constraints, for the ring tree through the test clock mux,
+# and so buffer_ports and repair_design pass it by: the global placement stage frees it for them
+export FLOW_CONSTANT_INPUTS = test_mode=0
+
 # Pins
 export PIN_LAYER = Metal4
 export SIDE_PIN_LAYER = Metal3
@@ -73,11 +77,31 @@ export UPPER_LAYER_ADJUSTMENT = 0.10
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 
+# The ring domain in test mode (flow/scripts/surcoat_tdi/test_clock.tcl): the test clock mux's
+# clk input is moved up the core tree to the core registers' mean arrival, and each ring input
+# gets a delay line for hold in shift. Ten delay cells give about 5.6 ns at the slow corner and
+# 2.3 ns at the fast one, against the 2.9 and 1.4 ns that the ring ports missed hold by in shift
+# once the ring node's registers sit at the mean arrival (run 21, scaled).
+export CTS_LEVEL_TCL = flow/scripts/surcoat_tdi/test_clock.tcl
+export TEST_CLOCK_MUX = u_ring_clock_mux.u_cell
+export TEST_CLOCK_MUX_CLK = A1
+export TEST_CLOCK_MUX_RING = A0
+export TEST_CLOCK_MUX_OUT = X
+export TEST_HOLD_DELAY_PORTS = ring_rst_n ring_in_valid ring_in_data*
+export TEST_HOLD_DELAY_CELL = sg13g2_dlygate4sd3_1
+export TEST_HOLD_DELAY_LENGTH = 10
+
 # Timing repair from the clock tree on, at both corners. Hold is repaired to a margin because
 # the partition's routed hold slack came out about 0.1 ns below the placement estimate.
 export CORNERS = slow fast
 export SETUP_SLACK_MARGIN = 0.0
 export HOLD_SLACK_MARGIN = 0.15
+
+# The ECO on the extracted routed top routes the whole level again, so its repairs keep margins
+export ECO_SETUP_MARGIN = 0.05
+export ECO_HOLD_MARGIN = 0.08
+export ECO_SLEW_MARGIN = 20
+export ECO_CAP_MARGIN = 20
 
 # Routing and fill, with no decap cells among the fillers
 export ANTENNA_DIODE = sg13g2_antennanp

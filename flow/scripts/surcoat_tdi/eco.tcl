@@ -19,28 +19,47 @@ foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Slew and load first: enable nets of cloned clock gates came out up to half a picofarad with
-# slews of several nanoseconds, and the setup repair crashed on them. The resizer counts the
-# route stage's antenna diodes as loads against the fanout limit and sign-off does not, so the
-# diodes are off their nets meanwhile.
-set diode_pins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $::env(ANTENNA_DIODE)} {
-    set pin [$inst findITerm A]
-    if {[$pin getNet] ne "NULL"} {
-      lappend diode_pins [list $pin [$pin getNet]]
-      $pin disconnect
+# Slew and load, setup, slew and load again, then hold. Enable nets of cloned clock gates came
+# out up to half a picofarad with slews of several nanoseconds, and the setup repair crashed on
+# them, so slew and load come first. In run 21 the setup repair after that left 70 pins over the
+# slew limit (up to 5.6 ns) and 46 over the load limit once routed, so they are repaired again
+# after it, with margins. Setup and hold get small margins, because the level is routed again
+# afterwards and its timing moves with the new wires (the fast corner's hold went from
+# -0.157 ns before the ECO to -0.254 ns at sign-off). The resizer counts the route stage's
+# antenna diodes as loads against the fanout limit and sign-off does not, so the diodes are off
+# their nets during the electrical repairs.
+proc diodes_off {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(ANTENNA_DIODE)} {
+      set pin [$inst findITerm A]
+      if {[$pin getNet] ne "NULL"} {
+        lappend pins [list $pin [$pin getNet]]
+        $pin disconnect
+      }
     }
   }
+  return $pins
 }
-repair_design
-foreach entry $diode_pins {
-  [lindex $entry 0] connect [lindex $entry 1]
+proc diodes_on {pins} {
+  foreach entry $pins {
+    [lindex $entry 0] connect [lindex $entry 1]
+  }
 }
 
-# Setup and hold where the extracted wires miss, with no margin
-repair_timing -setup -verbose
-repair_timing -hold -verbose
+set diode_pins [diodes_off]
+repair_design
+diodes_on $diode_pins
+
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+
+set diode_pins [diodes_off]
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+diodes_on $diode_pins
+
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+report_corner_slack "Repaired, before routing"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Only new and resized cells move
 set kept {}
