@@ -33,7 +33,17 @@ run   level        stage reached                commit               WNS (ns)   
 19    surcoat_tdi  final (6_final) at 3.85:1    52a09f0              -0.398      -3.757        -0.203      0          not kept
 20    tdi_slice    whole sign-off of run 17     52a09f0              met         0             met         0          not kept
 21    surcoat_tdi  whole sign-off of run 19     52a09f0              -0.398      -1.887        -0.254      0          not kept
+22    tdi_slice    final, ECO with diodes on    after 09c5f53        -1.153      -22.582       +0.026      0          not kept
+23    tdi_slice    final (6_final)              e093f35              +0.438      0             +0.026      0          444,523
+24    surcoat_tdi  final (6_final)              679138c              -1.450      -13.565       -0.085      0          595,116
+25    tdi_slice    whole sign-off of run 23     7ce1e41              met         0             met         0          444,523
+26    surcoat_tdi  whole sign-off of run 24     679138c              -1.450      -13.640       -0.091      0          595,116
+27    surcoat_tdi  ECO trial on run 24, failed  after 679138c        none        none          none        none       not kept
 ====  ===========  ===========================  ===================  ==========  ============  ==========  =========  ============
+
+From run 23 on, the area column is the standard-cell area of the final level (clock trees,
+hold and repair cells in). Run 27 ran the top's ECO in a scratch folder with a second
+repair on the placement estimate, and stopped in that repair (``r13_partition_closed.rst``).
 
 Runs 7 to 11 used the flow stages committed right after f9f55aa, with a setting comment
 that changed every stage key since, so they rebuild from synthesis. The DRC column of run
@@ -61,9 +71,11 @@ Records of the runs that decided something:
 - ``r11_top_route.rst``: the top's strip height and the long enables of cloned clock gates
   (runs 18 and 19).
 - ``r12_whole_signoff.rst``: the whole sign-off runs of both levels (runs 20 and 21).
+- ``r13_partition_closed.rst``: the partition's ECO and sign-off, the top's ring domain in
+  test mode, the top's ECO on ideal new nets, and the cell counts (runs 22 to 27).
 
-The placed pictures in ``images/`` are of runs 5 and 6, and the final ones of runs 17 and 19
+The placed pictures in ``images/`` are of runs 5 and 6, and the final ones of runs 23 and 24
 (``make image-final-LEVEL``).
 
-``signoff.csv`` holds the main figures of the partition's whole sign-off run (run 20), written
-by ``signoff run --record``; the top's run had not ended when it was written.
+``signoff.csv`` holds the main figures of the partition's whole sign-off run (run 25), written
+by ``signoff run --record``.
