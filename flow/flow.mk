@@ -178,6 +178,8 @@ $(foreach stem,4_cts 5_1_global_route 5_2_detail_route 5_3_eco 6_final, \
   $(eval FLOW_STAGE_VARS_surcoat_tdi_$(stem) := PARTITION_VIEWS=$(FLOW_ROUTED_ABSTRACT)))
 # The top's clock tree stage sources its own changes to the ring domain's clock
 FLOW_STAGE_INPUTS_surcoat_tdi_4_cts += $(FLOW_DIR)/scripts/surcoat_tdi/test_clock.tcl
+# The top's ECO routes in a second session of its own
+FLOW_STAGE_INPUTS_surcoat_tdi_5_3_eco += $(FLOW_DIR)/scripts/surcoat_tdi/eco_route.tcl
 
 $(call flow_level,tdi_slice,)
 $(call flow_level,surcoat_tdi,$(FLOW_ABSTRACT)/tdi_slice.lef)

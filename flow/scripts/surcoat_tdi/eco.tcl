@@ -79,9 +79,7 @@ foreach inst $kept {
 }
 check_placement -verbose
 
-# The router can't read back its own pin-access jogs (DRT-1010, non-orthogonal wire), so every
-# signal and clock wire goes and the whole level is routed again. A level that the repair left
-# alone keeps its wires.
+# A level that the repair left alone keeps its wires
 set touched 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -91,38 +89,14 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: $touched cells added, resized or moved"
 if {$touched} {
-  set rerouted 0
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-      odb::dbWire_destroy $wire
-      incr rerouted
-    }
-  }
-  puts "ECO: $rerouted nets rerouted"
-
-  # Layers and reserves as in the global route stage
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-  set_global_routing_layer_adjustment Metal2 0.65
-  set_global_routing_layer_adjustment Metal3 0.5
-  set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(UPPER_LAYER_ADJUSTMENT)
-  # The stage's global route cleared its last overflows in extra iterations, and with the repair's
-  # cells about 27 remained (Metal5, beside a TopMetal1 strap's via stacks), so the detailed
-  # router is left to settle them and is judged by its own violation count
-  pin_access
-  global_route -allow_congestion -congestion_report_file $reports/5_3_congestion.rpt -verbose
-
-  set route_args [list -output_drc $reports/5_3_route_drc.rpt -drc_report_iter_step 5 -verbose 1]
-  detailed_route {*}$route_args
-  for {set round 0} {$round < 2 && [check_antennas -report_file $reports/5_3_antennas.rpt] > 0} {incr round} {
-    repair_antennas $::env(ANTENNA_DIODE) -iterations 3
-    detailed_route {*}$route_args
-  }
-  check_antennas -report_file $reports/5_3_antennas.rpt
-
-  # Timing after the repair is the final stage's: a second extraction in this session would
-  # scale the capacitance again
-  write_db $::env(FLOW_BUILD)/5_3_eco.odb
+  # The repairs' new nets have no extracted wires and time as ideal, so a long net split by a
+  # buffer looked free: run 24 read +0.015 ns here and -1.450 ns once routed, on a gate enable
+  # behind a buf_1 wire buffer. OpenROAD's estimate can't replace parasitics read from SPEF
+  # in one session (EST-0104), so a second session routes the repaired level globally, times
+  # and repairs it again on that estimate, and routes it.
+  write_db $::env(FLOW_BUILD)/5_3_eco_repaired.odb
+  exec [info nameofexecutable] -no_init -no_splash -exit -threads [sta::thread_count] \
+    $::env(FLOW_SCRIPTS)/surcoat_tdi/eco_route.tcl >@ stdout 2>@ stderr
 } else {
   # Extraction dropped the router's patches from this session's database, so the routed level
   # goes on as the router wrote it
