@@ -39,6 +39,8 @@ run   level        stage reached                commit               WNS (ns)   
 25    tdi_slice    whole sign-off of run 23     7ce1e41              met         0             met         0          444,523
 26    surcoat_tdi  whole sign-off of run 24     679138c              -1.450      -13.640       -0.091      0          595,116
 27    surcoat_tdi  ECO trial on run 24, failed  after 679138c        none        none          none        none       not kept
+28    surcoat_tdi  final, two-session ECO       4b174d0              -1.337      -76.597       -0.040      0          not kept
+29    surcoat_tdi  whole sign-off of run 28     4b174d0              -1.337      -76.84        -0.045      0          not kept
 ====  ===========  ===========================  ===================  ==========  ============  ==========  =========  ============
 
 From run 23 on, the area column is the standard-cell area of the final level (clock trees,
@@ -73,8 +75,10 @@ Records of the runs that decided something:
 - ``r12_whole_signoff.rst``: the whole sign-off runs of both levels (runs 20 and 21).
 - ``r13_partition_closed.rst``: the partition's ECO and sign-off, the top's ring domain in
   test mode, the top's ECO on ideal new nets, and the cell counts (runs 22 to 27).
+- ``r14_top_eco_two_sessions.rst``: the top's ECO in two sessions, and what it left open
+  (runs 28 and 29).
 
-The placed pictures in ``images/`` are of runs 5 and 6, and the final ones of runs 23 and 24
+The placed pictures in ``images/`` are of runs 5 and 6, and the final ones of runs 23 and 28
 (``make image-final-LEVEL``).
 
 ``signoff.csv`` holds the main figures of the partition's whole sign-off run (run 25), written
