@@ -72,6 +72,18 @@ not finished   DRC, and levels, goals, faults and record after it
 
 The IR drop was 1.12% and 1.10% on run 24's layout (run 26). The supply nets of run 28 have
 the same 15,822 shapes and 13,553 vias on VDD as the routed database before either ECO, and
-every cell's supply pins are connected, so the ECO did not touch the grid; the cause of the
-rise was not found in this run and the item stands open. The top's LVS passed once the
+every cell's supply pins are connected, so the ECO did not touch the grid. The difference is
+in the load. Run 26 ran before the partition was signed off and counted each partition with
+its Liberty view's power; run 29 counts each with the 64.69 mW of the partition's own
+sign-off run:
+
+.. code-block:: text
+
+   run 26: note: the power of tdi_slice is only what Liberty and power.macro_mw state, if anything
+   run 29: note: each tdi_slice counts with the 64.69 mW of its own run
+
+With about 259 mW drawn at the four partitions, the top's grid, fed at six taps a rail,
+drops 65 to 67 mV at the partitions at the ends of the die (x 949 um and 6,716 um, about a
+millimetre from the nearest taps). The earlier passes of the top's IR (runs 21 and 26) did
+not carry the partitions' own power; the top's grid must be made stronger toward the ends. The top's LVS passed once the
 partition's sign-off had passed (run 25): its row left ``signoff/pending``.

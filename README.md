@@ -4,7 +4,7 @@ SURCOAT-TDI is the digital time-delay-integration engine of a four-band CMOS sat
 
 ![surcoat_tdi after routing, run 28](runs/images/surcoat_tdi_final.png)
 
-The partition `tdi_slice` is signed off: `signoff run signoff/tdi_slice.toml` ends in `SIGNOFF PASS` on the layout of run 23 (run 25, `runs/r13_partition_closed.rst`), and `runs/signoff.csv` holds that run's figures, written by `signoff run --record`. The top `surcoat_tdi` is **not signed off**: its routed layout (run 28) misses setup, hold, electrical and clock limits, its DRC has not been run to the end, and its equivalence checks stand as `tool:` rows. Both levels go from a clean checkout to GDS with `make signoff`, which then runs `signoff run` on both levels and the project's own checks. Open sign-off items stand in `signoff/pending`, with their figures and reasons.
+The partition `tdi_slice` is signed off: `signoff run signoff/tdi_slice.toml` ends in `SIGNOFF PASS` on the layout of run 23 (run 25, `runs/r13_partition_closed.rst`), and `runs/signoff.csv` holds that run's figures, written by `signoff run --record`. The top `surcoat_tdi` is **not signed off**: its routed layout (run 28) misses setup, hold, electrical, clock and IR limits, its DRC has not been run to the end, and its equivalence checks stand as `tool:` rows. Both levels go from a clean checkout to GDS with `make signoff`, which then runs `signoff run` on both levels and the project's own checks. Open sign-off items stand in `signoff/pending`, with their figures and reasons.
 
 The RTL is frozen at commit 09c5f53. Later RTL changes need a reason from a report, a review or a failing test, named in the commit message.
 
@@ -29,7 +29,7 @@ Figures name the run of `runs/runs.rst` that made them. Run 23 is the partition'
 | MBIST March C- over 19 macros, 1 to 1,023 passes, through the TAP | two passes over all 19 macros with results read back through the TAP pass; an injected fault is reported with its macro and first address, in RTL and in gate-level simulation (gatesim 24 of 24 at both levels) | runs 25, 29 |
 | mutants caught, 85% of 30 and 70% of 20 in control | tdi_slice 28 of 30 (93%) and 18 of 20 (90%); surcoat_tdi 26 of 30 (87%) and 16 of 20 (80%) | runs 25, 29 |
 | coverage, 90% of lines and branches | tdi_slice 100% and 100%, surcoat_tdi 100% and 99.8%, with the exclusions and reasons in `signoff/*.toml` | runs 25, 29 |
-| static IR drop under 2% per rail at 1.25 times the heavier workload (1.2% at the top and 0.4% in the partition at 1.0 times) | MBIST is the heavier workload (`runs/r10_power_workload.rst`); the partition passes its 0.4% at 64.69 mW, and the top drops 5.45% on VDD and 5.58% on VSS on run 28's layout, against 1.12% and 1.10% on run 24's (run 26) with the same grid, cause not found on the march, fed at its six taps a rail | runs 25, 29 |
+| static IR drop under 2% per rail at 1.25 times the heavier workload (1.2% at the top and 0.4% in the partition at 1.0 times) | MBIST is the heavier workload (`runs/r10_power_workload.rst`); the partition passes its 0.4% at 64.69 mW, and the top drops 5.45% on VDD and 5.58% on VSS on the march, fed at its six taps a rail, not met: since the partition is signed off, sign-off counts each partition with its own run's 64.69 mW, where run 26 (1.12% and 1.10%) had counted only its Liberty view's power (`runs/r14_top_eco_two_sessions.rst`) on the march, fed at its six taps a rail | runs 25, 29 |
 | routing, DRC, LVS, GDS, hand-off views | tdi_slice: every sign-off check passes, DRC and LVS among them; surcoat_tdi: routing, grid, macros, parasitics and LVS of its own cells pass, antenna passes; its LVS passes once the partition is signed off (run 29); its DRC was not run to the end; views of both levels written (`doc/integration.rst`) | runs 25, 29 |
 
 The top's remaining misses are listed in `signoff/pending`. The top's worst setup paths come from one queue-head register in `u_interp_control` that selects the source of all four interpolators across the die; a copy beside each interpolator is the RTL change that the reports call for, and is not made yet.
