@@ -5,7 +5,13 @@
 FLOW_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 FLOW_BUILD := build/flow
 FLOW_THREADS := 8
-FLOW_RTL = $(sort $(wildcard rtl/*.sv))
+# The partition's synthesis reads the RTL that its design file lists, so that a change to
+# the top's own units leaves it as it is. The top reads the partition from its Liberty view
+# only: with the partition's RTL beside the view, the SystemVerilog reader hands the black box
+# the partition's genvars as parameters.
+flow_design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+FLOW_RTL_tdi_slice := $(call flow_design_files,tdi_slice)
+FLOW_RTL_surcoat_tdi := $(filter-out rtl/tdi_slice.sv,$(sort $(wildcard rtl/*.sv)))
 FLOW_MODES := func shift capture mbist
 
 # Stages after synthesis, as stem:target:previous stem
@@ -33,7 +39,7 @@ FLOW_STAGE_VARS_surcoat_tdi_3_2_scan_stitch := SCAN_PARTITION_CHAINS=$(FLOW_PART
 # ORFS with a level's configuration, run from the project's root
 flow_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1) NUM_CORES=$(FLOW_THREADS) \
-  FLOW_BUILD=$(FLOW_BUILD)/$(1) FLOW_SCRIPTS=$(FLOW_DIR)/scripts
+  FLOW_BUILD=$(FLOW_BUILD)/$(1) FLOW_SCRIPTS=$(FLOW_DIR)/scripts VERILOG_FILES="$(FLOW_RTL_$(1))"
 
 # One of our scripts in OpenROAD, with the level's settings: level, script, log name, extra variables
 flow_run = $(call flow_orfs,$(1)) run RUN_SCRIPT=$(2) RUN_LOG_NAME_STEM=$(3) $(4)
@@ -68,7 +74,7 @@ FLOW_INPUTS_surcoat_tdi = $(FLOW_DIR)/surcoat_tdi/config.mk $(FLOW_SHARED) $(wil
 
 # Synthesis: level, prerequisite built first
 define flow_synth
-$(FLOW_BUILD)/$(1)/1_synth.key: $(FLOW_RTL) $(FLOW_INPUTS_$(1)) FORCE
+$(FLOW_BUILD)/$(1)/1_synth.key: $(FLOW_RTL_$(1)) $(FLOW_INPUTS_$(1)) FORCE
 	$$(flow_key)
 
 $(FLOW_BUILD)/$(1)/1_synth.odb: $(FLOW_BUILD)/$(1)/1_synth.key | $(2)

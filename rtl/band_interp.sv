@@ -5,21 +5,51 @@
 // and the last column of the line uses itself as its neighbour.
 module band_interp (
   input  logic        clk,
+  input  logic        rst_n,
+  input  logic        clear,
   input  logic        scan_en,
   input  logic [7:0]  fraction,
+  input  logic        event_land,
+  input  logic [1:0]  event_slice,
+  input  logic [1:0]  event_kind,
   input  logic        event_write,
-  input  logic        write_slot,
   input  logic [63:0] event_word,
-  input  logic        head_slot,
-  input  logic [1:0]  head_slice,
-  input  logic        head_load,
-  input  logic        head_flush,
-  input  logic        queue_pop,
-  input  logic        issue,
-  input  logic        load_neighbour,
   input  logic        advance,
   output logic [15:0] result
 );
+
+  // Own copy of the interpolator control
+  logic       write_slot;
+  logic       head_slot;
+  logic [1:0] head_slice;
+  logic       head_load;
+  logic       head_flush;
+  logic       queue_pop;
+  logic       issue;
+  logic       load_neighbour;
+
+  interp_control u_control (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .clear          (clear),
+    .event_land     (event_land),
+    .event_slice    (event_slice),
+    .event_kind     (event_kind),
+    .advance        (advance),
+    .queue_count    (),
+    .queue_pop      (queue_pop),
+    .write_slot     (write_slot),
+    .head_slot      (head_slot),
+    .head_slice     (head_slice),
+    .head_load      (head_load),
+    .head_flush     (head_flush),
+    .issue          (issue),
+    .load_neighbour (load_neighbour),
+    .out_valid      (),
+    .out_first      (),
+    .out_last       (),
+    .idle           ()
+  );
 
   logic [63:0] queue_word [2];
   logic [63:0] head_word;

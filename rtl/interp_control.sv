@@ -1,7 +1,8 @@
-// Interpolator control, shared by the four band interpolators. Group events land in a queue
-// of two; the head event issues its four columns into the multiplier pipeline, one a cycle,
-// and then retires, which shifts the slice state. Load events (word 0 of a line) issue
-// nothing. The whole pipeline moves only while the output packer can take a column.
+// Interpolator control. Group events land in a queue of two; the head event issues its four
+// columns into the multiplier pipeline, one a cycle, and then retires, which shifts the slice
+// state. Load events (word 0 of a line) issue nothing. The whole pipeline moves only while the
+// output packer can take a column. Each band interpolator keeps a copy of this control beside
+// it, and one more copy serves the drain and the packer.
 module interp_control (
   input  logic       clk,
   input  logic       rst_n,
@@ -46,7 +47,9 @@ module interp_control (
   assign load_neighbour = issue && (column == 2'd2);
   assign queue_pop = head_valid && (head_load || (issue && last_column));
 
-  // Event queue
+  // Event queue. The copies see the same inputs, so they are kept apart in synthesis: one
+  // shared queue head would select the sources of all four interpolators across the die.
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_count <= 2'd0;
@@ -72,6 +75,7 @@ module interp_control (
     end
   end
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (event_land) begin
       entry_slice[write_slot] <= event_slice;

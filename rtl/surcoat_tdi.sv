@@ -422,13 +422,6 @@ module surcoat_tdi (
 
   // Interpolators
   logic        advance;
-  logic        write_slot;
-  logic        head_slot;
-  logic [1:0]  head_slice;
-  logic        head_load;
-  logic        head_flush;
-  logic        issue;
-  logic        load_neighbour;
   logic        column_valid;
   logic        column_first;
   logic        column_last;
@@ -445,13 +438,13 @@ module surcoat_tdi (
     .advance        (advance),
     .queue_count    (queue_count),
     .queue_pop      (queue_pop),
-    .write_slot     (write_slot),
-    .head_slot      (head_slot),
-    .head_slice     (head_slice),
-    .head_load      (head_load),
-    .head_flush     (head_flush),
-    .issue          (issue),
-    .load_neighbour (load_neighbour),
+    .write_slot     (),
+    .head_slot      (),
+    .head_slice     (),
+    .head_load      (),
+    .head_flush     (),
+    .issue          (),
+    .load_neighbour (),
     .out_valid      (column_valid),
     .out_first      (column_first),
     .out_last       (column_last),
@@ -459,75 +452,63 @@ module surcoat_tdi (
   );
 
   band_interp u_interp0 (
-    .clk            (clk),
-    .scan_en        (scan_en),
-    .fraction       (run_fraction[7:0]),
-    .event_write    (read_valid[0]),
-    .write_slot     (write_slot),
-    .event_word     (read_data[63:0]),
-    .head_slot      (head_slot),
-    .head_slice     (head_slice),
-    .head_load      (head_load),
-    .head_flush     (head_flush),
-    .queue_pop      (queue_pop),
-    .issue          (issue),
-    .load_neighbour (load_neighbour),
-    .advance        (advance),
-    .result         (column_data[15:0])
+    .clk         (clk),
+    .rst_n       (rst_n_sync),
+    .clear       (run_start),
+    .scan_en     (scan_en),
+    .fraction    (run_fraction[7:0]),
+    .event_land  (event_land),
+    .event_slice (event_slice),
+    .event_kind  (event_kind),
+    .event_write (read_valid[0]),
+    .event_word  (read_data[63:0]),
+    .advance     (advance),
+    .result      (column_data[15:0])
   );
 
   band_interp u_interp1 (
-    .clk            (clk),
-    .scan_en        (scan_en),
-    .fraction       (run_fraction[15:8]),
-    .event_write    (read_valid[1]),
-    .write_slot     (write_slot),
-    .event_word     (read_data[127:64]),
-    .head_slot      (head_slot),
-    .head_slice     (head_slice),
-    .head_load      (head_load),
-    .head_flush     (head_flush),
-    .queue_pop      (queue_pop),
-    .issue          (issue),
-    .load_neighbour (load_neighbour),
-    .advance        (advance),
-    .result         (column_data[31:16])
+    .clk         (clk),
+    .rst_n       (rst_n_sync),
+    .clear       (run_start),
+    .scan_en     (scan_en),
+    .fraction    (run_fraction[15:8]),
+    .event_land  (event_land),
+    .event_slice (event_slice),
+    .event_kind  (event_kind),
+    .event_write (read_valid[1]),
+    .event_word  (read_data[127:64]),
+    .advance     (advance),
+    .result      (column_data[31:16])
   );
 
   band_interp u_interp2 (
-    .clk            (clk),
-    .scan_en        (scan_en),
-    .fraction       (run_fraction[23:16]),
-    .event_write    (read_valid[2]),
-    .write_slot     (write_slot),
-    .event_word     (read_data[191:128]),
-    .head_slot      (head_slot),
-    .head_slice     (head_slice),
-    .head_load      (head_load),
-    .head_flush     (head_flush),
-    .queue_pop      (queue_pop),
-    .issue          (issue),
-    .load_neighbour (load_neighbour),
-    .advance        (advance),
-    .result         (column_data[47:32])
+    .clk         (clk),
+    .rst_n       (rst_n_sync),
+    .clear       (run_start),
+    .scan_en     (scan_en),
+    .fraction    (run_fraction[23:16]),
+    .event_land  (event_land),
+    .event_slice (event_slice),
+    .event_kind  (event_kind),
+    .event_write (read_valid[2]),
+    .event_word  (read_data[191:128]),
+    .advance     (advance),
+    .result      (column_data[47:32])
   );
 
   band_interp u_interp3 (
-    .clk            (clk),
-    .scan_en        (scan_en),
-    .fraction       (run_fraction[31:24]),
-    .event_write    (band3_write),
-    .write_slot     (write_slot),
-    .event_word     (band3_word),
-    .head_slot      (head_slot),
-    .head_slice     (head_slice),
-    .head_load      (head_load),
-    .head_flush     (head_flush),
-    .queue_pop      (queue_pop),
-    .issue          (issue),
-    .load_neighbour (load_neighbour),
-    .advance        (advance),
-    .result         (column_data[63:48])
+    .clk         (clk),
+    .rst_n       (rst_n_sync),
+    .clear       (run_start),
+    .scan_en     (scan_en),
+    .fraction    (run_fraction[31:24]),
+    .event_land  (event_land),
+    .event_slice (event_slice),
+    .event_kind  (event_kind),
+    .event_write (band3_write),
+    .event_word  (band3_word),
+    .advance     (advance),
+    .result      (column_data[63:48])
   );
 
   // Output packer

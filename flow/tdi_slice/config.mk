@@ -15,7 +15,6 @@ export ADDITIONAL_FAST_LIBS = $(SRAM_VIEWS)/lib/$(SRAM)_fast_1p32V_m55C.lib
 export ADDITIONAL_GDS = $(SRAM_VIEWS)/gds/$(SRAM).gds
 
 # Synthesis
-export VERILOG_FILES ?= $(sort $(wildcard rtl/*.sv))
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = sdc/tdi_slice/flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 9523
