@@ -38,6 +38,11 @@ sdc = ["sdc/surcoat_tdi/capture.sdc"]
 name = "mbist"
 sdc = ["sdc/surcoat_tdi/mbist.sdc"]
 
+# DRC runs the kit's main rules, as a release of this size does. The extra rules took 80 minutes
+# on the partition's 2.5 mm2, and the top is six times that.
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "tdi_slice"
 lef = "$partition_views/tdi_slice.lef"

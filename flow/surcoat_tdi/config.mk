@@ -18,9 +18,7 @@ export ADDITIONAL_SLOW_LIBS = $(SRAM_VIEWS)/lib/$(SRAM)_slow_1p08V_125C.lib $(PA
 export ADDITIONAL_FAST_LIBS = $(SRAM_VIEWS)/lib/$(SRAM)_fast_1p32V_m55C.lib $(PARTITION_VIEWS)/$(PARTITION)_fast.lib
 export ADDITIONAL_GDS = $(SRAM_VIEWS)/gds/$(SRAM).gds build/flow/tdi_slice/6_final.gds
 
-# Synthesis. The partition is read from its Liberty view only: with its RTL beside the view,
-# the SystemVerilog reader hands the black box the partition's genvars as parameters.
-export VERILOG_FILES ?= $(filter-out rtl/tdi_slice.sv,$(sort $(wildcard rtl/*.sv)))
+# Synthesis
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = sdc/surcoat_tdi/flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 9523
@@ -51,15 +49,21 @@ export SIDE_PIN_LAYER = Metal3
 # Scan: the TAP stays out of the chains
 export SCAN_EXCLUDE = u_tap_ctrl.*
 
-# Power grid
-export TOP_STRAP_WIDTH = 4.0
+# Power grid. The partitions draw about 260 mW from six taps a rail, so the TopMetal2 straps
+# cover 80% of the die and each tap reaches them through a TopMetal2 spine.
+export TOP_STRAP_WIDTH = 7.0
+export TOP_STRAP_PAIRS = 8
 export SRAM_STRAP_WIDTH = 4.0
 export SRAM_STRAP_PITCH = 40.0
-export TM2_STRAP_WIDTH = 8.0
+export TM2_STRAP_WIDTH = 24.0
 export TM2_STRAP_SPACING = 6.0
-export TM2_STRAP_PITCH = 100.0
+export TM2_STRAP_PITCH = 60.0
+export NORTH_STRAP_WIDTH = 8.0
 export TAP_WIDTH = 10.0
 export TAP_LENGTH = 8.0
+export SPINE_WIDTH = 18.0
+export SPINE_GAP = 6.0
+export SPINE_STRAPS = 3
 
 # Placement
 export PLACE_DENSITY = 0.45
@@ -97,11 +101,13 @@ export CORNERS = slow fast
 export SETUP_SLACK_MARGIN = 0.0
 export HOLD_SLACK_MARGIN = 0.15
 
-# The ECO on the extracted routed top routes the whole level again, so its repairs keep margins
-export ECO_SETUP_MARGIN = 0.05
-export ECO_HOLD_MARGIN = 0.08
-export ECO_SLEW_MARGIN = 20
-export ECO_CAP_MARGIN = 20
+# The ECO on the extracted routed top routes the whole level again, so its repairs keep margins.
+# With 0.08 ns of hold margin and 20% on slew and load, run 28 came back 0.045 ns short of hold
+# on scan paths and with 155 pins over the slew limit.
+export ECO_SETUP_MARGIN = 0.1
+export ECO_HOLD_MARGIN = 0.15
+export ECO_SLEW_MARGIN = 30
+export ECO_CAP_MARGIN = 30
 
 # Routing and fill, with no decap cells among the fillers
 export ANTENNA_DIODE = sg13g2_antennanp
