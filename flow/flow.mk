@@ -69,7 +69,8 @@ FLOW_STAGE_INPUTS_6_final := $(FLOW_DIR)/scripts/corners.tcl $(FLOW_DIR)/scripts
 # What every stage of a level reads besides its own script
 FLOW_SHARED = $(FLOW_DIR)/scripts/load.tcl $(FLOW_DIR)/scripts/ties.tcl
 FLOW_INPUTS_tdi_slice = $(FLOW_DIR)/tdi_slice/config.mk $(FLOW_SHARED) $(wildcard sdc/tdi_slice/*.sdc)
-FLOW_INPUTS_surcoat_tdi = $(FLOW_DIR)/surcoat_tdi/config.mk $(FLOW_SHARED) $(wildcard sdc/surcoat_tdi/*.sdc) \
+FLOW_INPUTS_surcoat_tdi = $(FLOW_DIR)/surcoat_tdi/config.mk $(FLOW_DIR)/surcoat_tdi/layer_rc.tcl $(FLOW_SHARED) \
+  $(wildcard sdc/surcoat_tdi/*.sdc) \
   $(FLOW_BUILD)/tdi_slice/abstract.key
 
 # Synthesis: level, prerequisite built first

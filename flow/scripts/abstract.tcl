@@ -12,6 +12,9 @@ set ::timing_views 1
 set ::clock_tree_built $::env(VIEW_ROUTED)
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
+if {[info exists ::env(LAYER_RC_TCL)]} {
+  source $::env(LAYER_RC_TCL)
+}
 if {$::env(VIEW_ROUTED)} {
   source $::env(FLOW_SCRIPTS)/extracted.tcl
   read_extracted $::env(VIEW_STAGE)_view $corner

@@ -9,6 +9,9 @@ proc read_stage_corners {stem} {
   read_db $::env(FLOW_BUILD)/$stem.odb
   read_sdc $::env(SDC_FILE)
   source $::env(PLATFORM_DIR)/setRC.tcl
+  if {[info exists ::env(LAYER_RC_TCL)]} {
+    source $::env(LAYER_RC_TCL)
+  }
   set_dont_use $::env(DONT_USE_CELLS)
 }
 

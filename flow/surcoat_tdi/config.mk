@@ -65,6 +65,9 @@ export SPINE_WIDTH = 18.0
 export SPINE_GAP = 6.0
 export SPINE_STRAPS = 3
 
+# Wire estimates: the platform's layer capacitance with Metal5 and TopMetal1 fitted to the routed top
+export LAYER_RC_TCL = flow/surcoat_tdi/layer_rc.tcl
+
 # Placement
 export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 0
