@@ -56,37 +56,47 @@ report_corner_slack "Global route estimate after the first repair"
 global_route -start_incremental
 
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
-# Hold stays as the first session repaired it on the extracted wires. On this estimate the gated
-# clocks of the intake entries read up to 0.7 ns of hold misses at the fast corner that the
-# extracted level did not have, and the hold repair could not settle them.
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
-report_corner_slack "Repaired on the global route's estimate"
-report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Only this session's new and resized cells move
-set kept {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[info exists before($name)] && $before($name) eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend kept $inst
+proc place_changed {} {
+  global before
+  set kept {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)] && $before($name) eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend kept $inst
+    }
   }
+  set_placement_padding -global -left 1 -right 1
+  detailed_placement
+  set_placement_padding -global -left 0 -right 0
+  foreach inst $kept {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
 }
-set_placement_padding -global -left 1 -right 1
-detailed_placement
-set_placement_padding -global -left 0 -right 0
-foreach inst $kept {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+place_changed
 global_route -end_incremental -congestion_report_file $reports/5_3_congestion_repaired.rpt
 
-# Diodes back, and a fresh global route with their pins
+# Diodes back, and a fresh global route with their pins. Setup is repaired only now, with the
+# diodes' load in the estimate: repaired with them off its nets, run 33 lost 0.65 ns when they
+# came back. The fanout repair above is the one that must not see them.
 foreach entry $diode_pins {
   [lindex $entry 0] connect [lindex $entry 1]
 }
 global_route -allow_congestion -congestion_report_file $reports/5_3_congestion_repaired.rpt
+estimate_parasitics -global_routing
+report_corner_slack "Global route with the diodes, before the setup repair"
+global_route -start_incremental
+# Hold stays as the first session repaired it on the extracted wires. On this estimate the gated
+# clocks of the intake entries read up to 0.7 ns of hold misses at the fast corner that the
+# extracted level did not have, and the hold repair could not settle them.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+place_changed
+global_route -end_incremental -congestion_report_file $reports/5_3_congestion_repaired.rpt
 estimate_parasitics -global_routing
 report_corner_slack "Global route after the second repair"
 
