@@ -124,9 +124,12 @@ Power
 =====
 
 Supply enters at six taps per rail on TopMetal2, three on the north edge and
-three on the south. The block routes signals up to TopMetal1 and uses TopMetal2
-for its own grid. The IR-drop budget and the power estimate are in design
-specification, section IR drop.
+three on the south, each a 10 x 8 um TopMetal2 pin at the end of a channel between
+partitions. The block routes signals up to TopMetal1 and uses TopMetal2 for its
+own grid, which covers about 80% of the die, so the chip's grid must meet the
+taps at the die edge and not cross the block in TopMetal2. Each tap must be fed
+with its share of the current, about 36 mA at the march's power. The IR-drop
+budget and the power estimate are in design specification, section IR drop.
 
 Hand-off views
 ==============

@@ -41,11 +41,23 @@ run   level        stage reached                commit               WNS (ns)   
 27    surcoat_tdi  ECO trial on run 24, failed  after 679138c        none        none          none        none       not kept
 28    surcoat_tdi  final, two-session ECO       4b174d0              -1.337      -76.597       -0.040      0          not kept
 29    surcoat_tdi  whole sign-off of run 28     4b174d0              -1.337      -76.84        -0.045      0          not kept
+30    surcoat_tdi  final (6_final)              15734b5              -1.214      -5.407        -0.028      0          590,317
+31    tdi_slice    whole sign-off of run 23     9a951bc              met         0             met         0          444,523
+32    surcoat_tdi  grid, IR, equiv, rtl of 30   after 15734b5        none        none          none        none       590,317
+33    surcoat_tdi  ECO, stopped                 ba8ca32              not kept    not kept      not kept    0          not kept
+34    surcoat_tdi  final (6_final)              2c2b746              -1.058      -2.445        +0.038      0          596,517
+35    surcoat_tdi  whole sign-off of run 34     after 2c2b746        -1.058      -2.446        -0.022      0          596,517
+36    surcoat_tdi  whole sign-off, recorded     after 2c2b746        -1.058      -2.446        -0.022      0          596,517
 ====  ===========  ===========================  ===================  ==========  ============  ==========  =========  ============
 
 From run 23 on, the area column is the standard-cell area of the final level (clock trees,
 hold and repair cells in). Run 27 ran the top's ECO in a scratch folder with a second
 repair on the placement estimate, and stopped in that repair (``r13_partition_closed.rst``).
+From run 30 on, the area leaves out antenna diodes and fill. Run 31 signed off the partition's
+layout of run 23 again, with the top's new RTL in its bench; the partition's own netlist did
+not change. Run 32 ran sign-off's grid and IR checks, and its equiv and rtl checks with the
+partitions' scan inputs held, on run 30's layout. Run 33 was stopped in its ECO once the second
+session's global route had shown the cost of the diodes (``r15_top_control_copies_and_grid.rst``).
 
 Runs 7 to 11 used the flow stages committed right after f9f55aa, with a setting comment
 that changed every stage key since, so they rebuild from synthesis. The DRC column of run
@@ -77,6 +89,9 @@ Records of the runs that decided something:
   test mode, the top's ECO on ideal new nets, and the cell counts (runs 22 to 27).
 - ``r14_top_eco_two_sessions.rst``: the top's ECO in two sessions, and what it left open
   (runs 28 and 29).
+- ``r15_top_control_copies_and_grid.rst``: a copy of the interpolator control beside each
+  interpolator, the top's new grid, fitted wire estimates and the equivalence holds (runs 30
+  to 35).
 
 The placed pictures in ``images/`` are of runs 5 and 6, and the final ones of runs 23 and 28
 (``make image-final-LEVEL``).

@@ -11,12 +11,14 @@ synth = "build/flow/surcoat_tdi/1_synth.v"
 odb = "build/flow/surcoat_tdi/6_final.odb"
 gds = "build/flow/surcoat_tdi/6_final.gds"
 
-# Scan flops and chains are put in by the flow after synthesis; the RTL has the ports only
+# Scan flops and chains are put in by the flow after synthesis; the RTL has the ports only. The
+# RTL ties each partition's scan_in to 0, and the stitch joins it to the end of the top's share of
+# the chain, which the partition reads only while scan_en is 1.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_slice*/scan_in*" = 0 }
 ports = ["scan_out*"]
 stage = "layout"
-reason = "the flow swaps in scan flops and stitches the chains after synthesis, so the synthesised netlist has neither"
+reason = "the flow swaps in scan flops and stitches the chains after synthesis, so the synthesised netlist has neither, and the partitions' scan inputs are rewired"
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
