@@ -3,7 +3,7 @@ The top with a control copy per interpolator, a new grid and fitted wire estimat
 
 Run 29 left the top with four large misses: setup (-1.337 ns), IR (5.45% and 5.58%
 against 1.2%), electrical (155 slew misses) and equivalence (two ``tool:`` rows). This record
-covers the changes made against them and runs 30 to 34.
+covers the changes made against them and runs 30 to 36.
 
 **Interpolator control.** Every one of run 29's 134 setup misses started at
 ``u_interp_control.head_slot``, which selected the sources and the clock-gate enables of all
@@ -124,9 +124,14 @@ routing only the nets that it touched, would settle. The ECO instead routes the 
 again after it repairs, and the global route's estimate still reads about 0.9 ns more
 optimistic than the extracted wires on the worst paths. A second session with buffer removal
 turned off in the setup repair read the same -0.205 ns at the global route and was stopped.
+A third session in a scratch folder repaired the extracted routed level to -0.165 ns (one
+endpoint, the lockup latch) and meant to route only the 58 nets that it touched, but the
+router could not read back its own jogs at port and macro pins (DRT-1010). With those nets
+routed again too (2,131 nets), detailed routing began at 364,000 violations, and the run was
+stopped. It is not in the flow.
 
 **What was not done.** The mutant survivors at the top (6, 8, 9 and 21 of all, 98 and 100 of
-control) and in the partition have no better test yet; survivor 21 (``u_interp_control.idle``
+control) and in the partition (7 and 10 of all, 99 and 102 of control) have no better test yet; survivor 21 (``u_interp_control.idle``
 stuck at 1 in ``output_idle``) is among them. The project's own clock report fails at the top:
 the registers of ``clk`` arrive over 1.66 ns and those of ``tap_tck`` over 0.84 ns at the slow
 corner, against its 0.5 ns limit. ``make signoff`` was not run end to end from a clean

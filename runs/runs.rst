@@ -91,10 +91,12 @@ Records of the runs that decided something:
   (runs 28 and 29).
 - ``r15_top_control_copies_and_grid.rst``: a copy of the interpolator control beside each
   interpolator, the top's new grid, fitted wire estimates and the equivalence holds (runs 30
-  to 35).
+  to 36).
 
-The placed pictures in ``images/`` are of runs 5 and 6, and the final ones of runs 23 and 28
+The placed pictures in ``images/`` are of runs 5 and 6, and the final ones of runs 23 and 34
 (``make image-final-LEVEL``).
 
-``signoff.csv`` holds the main figures of the partition's whole sign-off run (run 25), written
-by ``signoff run --record``.
+``signoff.csv`` holds the main figures of the partition's whole sign-off run (run 25) and of
+the top's (run 36), written by ``signoff run --record``. Run 36 repeated run 35 with
+``--record``, whose record check had failed only for want of the top's rows; its figures are
+the same.

@@ -4,7 +4,7 @@ SURCOAT-TDI is the digital time-delay-integration engine of a four-band CMOS sat
 
 ![surcoat_tdi after routing, run 34](runs/images/surcoat_tdi_final.png)
 
-The partition `tdi_slice` is signed off: `signoff run signoff/tdi_slice.toml` ends in `SIGNOFF PASS` on the layout of run 23 with the RTL of commit 9a951bc (run 31, `runs/r15_top_control_copies_and_grid.rst`), and `runs/signoff.csv` holds the figures of its earlier pass on the same layout (run 25), written by `signoff run --record`. The top `surcoat_tdi` is **not signed off**: on its routed layout (run 34) sign-off passes IR, equivalence, LVS and the function checks, and misses setup on five endpoints, hold on two, and electrical and clock limits on a few nets and pins. Both levels go from a clean checkout to GDS with `make signoff`, which then runs `signoff run` on both levels and the project's own checks. Open sign-off items stand in `signoff/pending`, with their figures and reasons.
+The partition `tdi_slice` is signed off: `signoff run signoff/tdi_slice.toml` ends in `SIGNOFF PASS` on the layout of run 23 with the RTL of commit 9a951bc (run 31, `runs/r15_top_control_copies_and_grid.rst`), and `runs/signoff.csv` holds the figures of its earlier pass on the same layout (run 25) and of the top's run 36, written by `signoff run --record`. The top `surcoat_tdi` is **not signed off**: on its routed layout (run 34) sign-off passes IR, equivalence, LVS and the function checks, and misses setup on five endpoints, hold on two, and electrical and clock limits on a few nets and pins. Both levels go from a clean checkout to GDS with `make signoff`, which then runs `signoff run` on both levels and the project's own checks. Open sign-off items stand in `signoff/pending`, with their figures and reasons.
 
 The RTL is frozen at commit 09c5f53. Later RTL changes need a reason from a report, a review or a failing test, named in the commit message. One has been made since: commit 9a951bc gives each interpolator its own copy of the interpolator control, for the setup misses of run 29.
 
