@@ -440,17 +440,131 @@ module surcoat_tdi_tb;
     stall_last = 1'b0;
   end
 
+  // Stuck-at cells of the SRAM models, by macro index, for a run imaged through faulty macros
+  bit faults_on = 1'b0;
+  bit fault_armed [MACROS];
+  int fault_address [MACROS];
+  int fault_bit [MACROS];
+  int fault_value [MACROS];
+  int faulty_words;
+
+  // One 16-bit lane of a stored word as the macro's stuck cell leaves it
+  function automatic int stuck(input int macro, input int address, input int lane, input int value);
+    int result;
+    result = value & 16'hFFFF;
+    if (fault_armed[macro] && fault_address[macro] == address && fault_bit[macro] / 16 == lane) begin
+      if (fault_value[macro] != 0) begin
+        result = result | (1 << (fault_bit[macro] % 16));
+      end else begin
+        result = result & ~(1 << (fault_bit[macro] % 16));
+      end
+    end
+    return result;
+  endfunction
+
+  // Realignment SRAM (16 to 18) and address of word j of slice p for bands 0 to 2, by the half map
+  function automatic int realign_address(input int band, input int line, input int slice, input int word, output int macro);
+    bit high;
+    int sram;
+    int half;
+    high = slice >= 2;
+    if (band == 2) begin
+      sram = high ? 1 : 0;
+      half = 0;
+    end else if (band == 1 && line % 2 == 0) begin
+      sram = high ? 1 : 0;
+      half = 1;
+    end else if (band == 1) begin
+      sram = high ? 2 : 0;
+      half = high ? 0 : 2;
+    end else if (line % 3 == 0) begin
+      sram = high ? 2 : 1;
+      half = high ? 1 : 2;
+    end else if (line % 3 == 1) begin
+      sram = high ? 2 : 1;
+      half = high ? 2 : 3;
+    end else begin
+      sram = high ? 0 : 2;
+      half = 3;
+    end
+    macro = 16 + sram;
+    return 256 * half + 128 * (slice % 2) + word;
+  endfunction
+
+  // Sum of one column after every read-modify-write and the realignment buffer have gone through
+  // the stuck cells. A sum that no longer fits in 15 bits is outside the interpolator's range, and
+  // exact is then cleared.
+  function automatic int faulty_sum(input int run, input int line, input int band, input int column, inout bit exact);
+    int slice;
+    int word;
+    int lane;
+    int macro;
+    int address;
+    int sum;
+    slice = column / 512;
+    word = (column % 512) / 4;
+    lane = column % 4;
+    macro = 4 * slice + ((word % 4) ^ band);
+    address = 256 * band + 32 * (line % 8) + word / 4;
+    sum = 0;
+    for (int stage = 0; stage < 8; stage++) begin
+      sum = stuck(macro, address, lane, sum + int'(pixel(run, line + stage + band, band, stage, column)));
+    end
+    if (band < 3) begin
+      address = realign_address(band, line, slice, word, macro);
+      sum = stuck(macro, address, lane, sum);
+    end
+    if (sum > 32767) begin
+      exact = 1'b0;
+    end
+    return sum;
+  endfunction
+
+  // Output word from faulty sums, and the fields that can be checked exactly
+  function automatic logic [63:0] faulty_word(input int run, input int line, input int index, output logic [63:0] checked);
+    logic [63:0] word;
+    int          column;
+    int          right;
+    int          here_sum;
+    int          right_sum;
+    int          f;
+    int          value;
+    bit          exact;
+    column = word_column(index);
+    right = (column == 2047) ? 2047 : column + 1;
+    for (int band = 0; band < 4; band++) begin
+      exact = 1'b1;
+      here_sum = faulty_sum(run, line, band, column, exact);
+      right_sum = faulty_sum(run, line, band, right, exact);
+      f = int'(fraction(run, band));
+      value = (here_sum * (256 - f) + right_sum * f + 128) >> 8;
+      word[16*band +: 16] = value[15:0];
+      checked[16*band +: 16] = exact ? 16'hFFFF : 16'h0000;
+    end
+    return word;
+  endfunction
+
   task automatic take_word();
     logic [63:0] expected;
+    logic [63:0] clean;
+    logic [63:0] checked;
     if (!out_on || out_line >= run_lines) begin
       error($sformatf("output word %h outside a run", out_data));
       return;
     end
-    expected = expected_word(run_number, out_line, out_word);
-    if (vectors_on && vectors[out_line * LINE_WORDS + out_word] !== expected) begin
+    clean = expected_word(run_number, out_line, out_word);
+    expected = clean;
+    checked = '1;
+    if (faults_on) begin
+      expected = faulty_word(run_number, out_line, out_word, checked);
+      if ((expected & checked) !== (clean & checked)) begin
+        faulty_words++;
+      end
+    end
+    if (vectors_on && vectors[out_line * LINE_WORDS + out_word] !== clean) begin
       error($sformatf("reference vectors and bench model differ: run %0d line %0d word %0d", run_number, out_line, out_word));
     end
-    if (out_data !== expected) begin
+    if ((out_data & checked) !== (expected & checked)) begin
       error($sformatf("run %0d line %0d word %0d (column %0d): out_data %h, expected %h", run_number, out_line, out_word, word_column(out_word), out_data, expected));
     end
     if (out_first !== (out_word == 0)) begin
@@ -1885,6 +1999,31 @@ module surcoat_tdi_tb;
     node_last_header = 0;
     expect_reg(ADDR_FRACTION0 + 8'd2, 16'h00FF, 16'h00C4, "FRACTION2 after a ring-only reset");
 
+    // ring reset while an accepted read waits for the core's acknowledge, from the cycle after
+    // its last byte: whatever the core did with it, the first answer is the one after a ring reset
+    for (int offset = 5; offset <= 7; offset++) begin
+      int headers;
+      int tries;
+      bytes = '{ {KIND_READ, 2'b00, NODE}, ADDR_ID, 8'h00, 8'h00 };
+      headers = ring_headers;
+      fork
+        ring_send(bytes, 4, 1'b1, status);
+        begin
+          wait (ring_headers != headers);
+          ring_wait(offset);
+          ring_reset(4);
+        end
+      join
+      check(status == ACCEPTED, $sformatf("read cut by a ring reset at offset %0d answered %0d", offset, status));
+      node_last_header = 0;
+      tries = 0;
+      do begin
+        ring_access(KIND_READ, ADDR_RUN_LINES, 16'h0000, status, reply_addr, reply_data);
+        tries++;
+      end while (retry(status) && tries < 12);
+      check(status == ACCEPTED && reply_addr === 8'hFF && reply_data === 16'h0000, $sformatf("first read after a ring reset in a read handshake (offset %0d) answered %0d with %h %h", offset, status, reply_addr, reply_data));
+    end
+
     // accesses during a core reset are refused and have no effect
     core_reset_assert();
     clk_wait(40);
@@ -2194,6 +2333,27 @@ module surcoat_tdi_tb;
     expect_idcode("IDCODE after a TAP reset during MBIST", 0);
     mbist_wait(1, started, 1'b0, mbist);
     check(mbist.fail === '0, "MBIST across a TAP reset failed");
+
+    // The same in test mode, where the core reset comes straight from its pin: every slice is idle
+    // and the synchronizer holds real samples from the second edge after the release, yet the
+    // request from the reset must still be refused. The ring node runs on clk here, so only the
+    // TAP reads the outcome until functional mode is back.
+    @(negedge clk);
+    test_mode = 1'b1;
+    clk_wait(4);
+    core_reset_assert();
+    clk_wait(10);
+    mbist_request(1'b1, 10'd1, 1);
+    clk_wait(30);
+    core_reset_release();
+    clk_wait(400);
+    tap_idle(10);
+    expect_mbist_flags(1'b0, 1'b0, 1'b1, 1'b0, "request raised during a core reset in test mode");
+    @(negedge clk);
+    test_mode = 1'b0;
+    ring_reset(4);
+    node_last_header = 0;
+    expect_reg(ADDR_STATUS, 16'h0100, 16'h0000, "MBIST_BUSY after a request from a core reset in test mode");
   endtask
 
   task automatic test_framing();
@@ -2381,6 +2541,10 @@ module surcoat_tdi_tb;
           for (int m = 0; m < MACROS; m++) begin
             expected[m] = 1'b1;
             expected_addr[m] = (217 * m + 1023) % 1024;
+            fault_armed[m] = 1'b1;
+            fault_address[m] = expected_addr[m];
+            fault_bit[m] = (7 * m + 3) % 64;
+            fault_value[m] = m % 2;
           end
           continue;
         end
@@ -2396,6 +2560,10 @@ module surcoat_tdi_tb;
         end
         expected[index] = 1'b1;
         expected_addr[index] = address;
+        fault_armed[index] = 1'b1;
+        fault_address[index] = address;
+        fault_bit[index] = bit_index;
+        fault_value[index] = value;
       end
     end
 
@@ -2407,6 +2575,15 @@ module surcoat_tdi_tb;
         check(mbist.fail_addr[10*m +: 10] === 10'(expected_addr[m]), $sformatf("macro %0d first failing address %0d, expected %0d", m, mbist.fail_addr[10*m +: 10], expected_addr[m]));
       end
     end
+
+    // A line imaged through the same macros. Each stuck cell must show in exactly the words that
+    // the accumulator map and the realignment half map put on its address, and nowhere else.
+    faults_on = 1'b1;
+    faulty_words = 0;
+    imaging_run(15, 1);
+    faults_on = 1'b0;
+    $display("%0d output words carry a stuck cell", faulty_words);
+    check(faulty_words > 0, "no output word carries a stuck cell, so the line tests no address map");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2594,7 +2771,7 @@ module surcoat_tdi_tb;
     #1;
     case (test_name)
       "ring":          limit_us = 300.0;
-      "mbist_fault":   limit_us = 400.0;
+      "mbist_fault":   limit_us = 1000.0;
       "warmup", "tap": limit_us = 800.0;
       "mbist_reset":   limit_us = 1000.0;
       "workload":      limit_us = 1200.0;
