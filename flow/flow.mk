@@ -31,6 +31,11 @@ FLOW_STAGES := \
   6_final:final:5_3_eco
 FLOW_PLACED := 3_3_detail_place
 
+# The top's ECO routes the whole level again, and a patch on its extracted routed database
+# repairs what that routing left over its limits
+FLOW_STAGES_tdi_slice := $(FLOW_STAGES)
+FLOW_STAGES_surcoat_tdi := $(filter-out 6_final:%,$(FLOW_STAGES)) 5_4_patch:patch:5_3_eco 6_final:final:5_4_patch
+
 # The top's chains continue through the partition's segments, so the stitch reads their file
 FLOW_PARTITION_CHAINS := build/scan/tdi_slice/tdi_slice.chains
 FLOW_STAGE_INPUTS_surcoat_tdi_3_2_scan_stitch := $(FLOW_PARTITION_CHAINS)
@@ -96,7 +101,7 @@ $(FLOW_BUILD)/$(1)/$(2).key: $(call flow_script,$(1),$(2)) $(FLOW_INPUTS_$(1)) $
 	$$(flow_key)
 
 $(FLOW_BUILD)/$(1)/$(2).odb: $(FLOW_BUILD)/$(1)/$(2).key | $(FLOW_BUILD)/$(1)/$(4).odb
-	$(call flow_run,$(1),$(call flow_script,$(1),$(2)),$(2),$(FLOW_STAGE_VARS_$(1)_$(2)))
+	$(call flow_run,$(1),$(call flow_script,$(1),$(2)),$(2),FLOW_PREVIOUS=$(4) $(FLOW_STAGE_VARS_$(1)_$(2)))
 
 .PHONY: $(3)-$(1)
 $(3)-$(1): $(FLOW_BUILD)/$(1)/$(2).odb
@@ -142,7 +147,7 @@ endef
 flow_words = $(subst :, ,$(1))
 define flow_level
 $(eval $(call flow_synth,$(1),$(2)))
-$(foreach stage,$(FLOW_STAGES),$(eval $(call flow_stage,$(1),$(word 1,$(call flow_words,$(stage))),$(word 2,$(call flow_words,$(stage))),$(word 3,$(call flow_words,$(stage))))))
+$(foreach stage,$(FLOW_STAGES_$(1)),$(eval $(call flow_stage,$(1),$(word 1,$(call flow_words,$(stage))),$(word 2,$(call flow_words,$(stage))),$(word 3,$(call flow_words,$(stage))))))
 $(eval $(call flow_reports,$(1)))
 endef
 
@@ -180,13 +185,16 @@ FLOW_GDS_INPUTS_surcoat_tdi := $(FLOW_BUILD)/tdi_slice/6_final.gds
 
 # From its clock tree on, the top times the partition by the routed partition's views
 FLOW_ROUTED_VIEWS := $(foreach corner,$(FLOW_VIEW_CORNERS),$(FLOW_ROUTED_ABSTRACT)/tdi_slice_$(corner).lib)
-$(foreach stem,4_cts 5_1_global_route 5_2_detail_route 5_3_eco 6_final, \
+$(foreach stem,4_cts 5_1_global_route 5_2_detail_route 5_3_eco 5_4_patch 6_final, \
   $(eval FLOW_STAGE_INPUTS_surcoat_tdi_$(stem) := $(FLOW_ROUTED_VIEWS)) \
   $(eval FLOW_STAGE_VARS_surcoat_tdi_$(stem) := PARTITION_VIEWS=$(FLOW_ROUTED_ABSTRACT)))
 # The top's clock tree stage sources its own changes to the ring domain's clock
 FLOW_STAGE_INPUTS_surcoat_tdi_4_cts += $(FLOW_DIR)/scripts/surcoat_tdi/test_clock.tcl
 # The top's ECO routes in a second session of its own
 FLOW_STAGE_INPUTS_surcoat_tdi_5_3_eco += $(FLOW_DIR)/scripts/surcoat_tdi/eco_route.tcl
+# and its patch runs each extraction and repair in a session of its own
+FLOW_STAGE_INPUTS_surcoat_tdi_5_4_patch += $(FLOW_DIR)/scripts/corners.tcl $(FLOW_DIR)/scripts/extracted.tcl \
+  $(FLOW_DIR)/scripts/surcoat_tdi/patch_extract.tcl $(FLOW_DIR)/scripts/surcoat_tdi/patch_round.tcl
 
 $(call flow_level,tdi_slice,)
 $(call flow_level,surcoat_tdi,$(FLOW_ABSTRACT)/tdi_slice.lef)

@@ -2,7 +2,7 @@
 source $::env(FLOW_SCRIPTS)/corners.tcl
 source $::env(FLOW_SCRIPTS)/extracted.tcl
 set ::clock_tree_built 1
-read_stage_corners 5_3_eco
+read_stage_corners $::env(FLOW_PREVIOUS)
 
 # Fillers only: decap cells placed after routing can break spacing to the wires
 filler_placement $::env(FILL_CELLS)

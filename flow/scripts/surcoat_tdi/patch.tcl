@@ -1,0 +1,15 @@
+# Last repairs on the extracted routed top, and routing of the nets that they touched only.
+# The top's ECO routes the whole level again after its repairs, and a few long nets, clock
+# nets and test-mode hold paths come out of that routing over their limits. Each round
+# extracts the routed level and repairs it on those wires. The second round repairs the nets
+# that the first one made, which it could time only as ideal.
+set source 5_3_eco
+foreach target {5_4_patch_1 5_4_patch} {
+  set ::env(PATCH_SOURCE) $source
+  set ::env(PATCH_TARGET) $target
+  foreach script {patch_extract patch_round} {
+    exec [info nameofexecutable] -no_init -no_splash -exit -threads [sta::thread_count] \
+      $::env(FLOW_SCRIPTS)/surcoat_tdi/$script.tcl >@ stdout 2>@ stderr
+  }
+  set source $target
+}
