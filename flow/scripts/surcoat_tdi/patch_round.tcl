@@ -221,9 +221,75 @@ global_connect
 # wires, so they stay on, and the fanout limit is lifted meanwhile because the resizer counts
 # them as loads and sign-off does not. With the limit in place, the partition's ECO once put
 # 26 slow fanout buffers into a select net.
+# The repairs' new nets time as ideal until they are routed, so the two smallest buffers are
+# left out: round 1 of run 37 put buf_1 cells onto 0.6 pF.
+set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 set_max_fanout 1000 [current_design]
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 set_max_fanout 8 [current_design]
+
+# Drivers still over their slew or load limits. The resizer sizes its repairs on its own wire
+# estimate, and a few long top nets carry several times that once routed (band3_word[12] has
+# 0.73 pF on 0.8 mm), so their drivers are strengthened here: a buffer becomes a buf_16, and any
+# other cell gets a buf_16 beside it that takes over its loads.
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set violations [sta::redirect_string_end]
+set strong [[ord::get_db] findMaster sg13g2_buf_16]
+set strengthened {}
+foreach line [split $violations "\n"] {
+  if {![string match *VIOLATED* $line]} continue
+  set name [lindex [split [string trim $line]] 0]
+  set slash [string last / $name]
+  if {$slash < 0} continue
+  set inst [$block findInst [string map {\[ \\[ \] \\]} [string range $name 0 [expr {$slash - 1}]]]]
+  if {$inst eq "NULL"} {
+    puts "Patch: no cell for $name"
+    continue
+  }
+  set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+  if {$iterm eq "NULL"} {
+    puts "Patch: no pin for $name"
+    continue
+  }
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || [[$driver getMaster] isBlock] || [string match *tie* [[$driver getMaster] getName]]
+      || [dict exists $strengthened [$driver getName]]} continue
+  dict set strengthened [$driver getName] 1
+  set master [[$driver getMaster] getName]
+  if {[string match sg13g2_buf_* $master]} {
+    if {$master ne "sg13g2_buf_16"} {
+      $driver swapMaster $strong
+      puts "Patch: [$driver getName] from $master to sg13g2_buf_16 for $name"
+    }
+    continue
+  }
+  set index 0
+  while {[$block findInst patch_drive_$index] ne "NULL"} {
+    incr index
+  }
+  set buffer [odb::dbInst_create $block $strong patch_drive_$index]
+  set driven [odb::dbNet_create $block patch_drive_${index}_net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      $iterm disconnect
+      $iterm connect $driven
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $driven
+  $buffer setLocation {*}[$driver getLocation]
+  $buffer setPlacementStatus PLACED
+  puts "Patch: patch_drive_$index beside [$driver getName] ($master) for $name"
+}
+global_connect
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 
