@@ -222,8 +222,10 @@ global_connect
 # them as loads and sign-off does not. With the limit in place, the partition's ECO once put
 # 26 slow fanout buffers into a select net.
 # The repairs' new nets time as ideal until they are routed, so the two smallest buffers are
-# left out: round 1 of run 37 put buf_1 cells onto 0.6 pF.
-set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+# left out (round 1 of run 39 put buf_1 cells onto 0.6 pF), and so are the delay cells, which
+# the resizer otherwise takes as the next buffers (run 40 put two in series into a select net,
+# 2.5 ns). The hold repair gets the delay cells back.
+set_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}
 set_max_fanout 1000 [current_design]
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 set_max_fanout 8 [current_design]
@@ -231,7 +233,7 @@ set_max_fanout 8 [current_design]
 # Drivers still over their slew or load limits. The resizer sizes its repairs on its own wire
 # estimate, and a few long top nets carry several times that once routed (band3_word[12] has
 # 0.73 pF on 0.8 mm), so their drivers are strengthened here: a buffer becomes a buf_16, and any
-# other cell gets a buf_16 beside it that takes over its loads.
+# other cell, or a partition's output pin, gets a buf_16 beside it that takes over its loads.
 sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -violators
 set violations [sta::redirect_string_end]
@@ -258,13 +260,17 @@ foreach line [split $violations "\n"] {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
+      set driver_pin $iterm
     }
   }
-  if {$driver eq "" || [[$driver getMaster] isBlock] || [string match *tie* [[$driver getMaster] getName]]
-      || [dict exists $strengthened [$driver getName]]} continue
-  dict set strengthened [$driver getName] 1
+  if {$driver eq "" || [string match *tie* [[$driver getMaster] getName]] || [dict exists $strengthened [$net getName]]} continue
+  dict set strengthened [$net getName] 1
   set master [[$driver getMaster] getName]
-  if {[string match sg13g2_buf_* $master]} {
+  set place [$driver getLocation]
+  if {[[$driver getMaster] isBlock]} {
+    set box [$driver_pin getBBox]
+    set place [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  } elseif {[string match sg13g2_buf_* $master]} {
     if {$master ne "sg13g2_buf_16"} {
       $driver swapMaster $strong
       puts "Patch: [$driver getName] from $master to sg13g2_buf_16 for $name"
@@ -285,12 +291,13 @@ foreach line [split $violations "\n"] {
   }
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $driven
-  $buffer setLocation {*}[$driver getLocation]
+  $buffer setLocation {*}$place
   $buffer setPlacementStatus PLACED
   puts "Patch: patch_drive_$index beside [$driver getName] ($master) for $name"
 }
 global_connect
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+unset_dont_use sg13g2_dlygate*
 repair_timing -hold -hold_margin 0.05 -verbose
 
 # Hold in scan shift and capture. With test_mode at 1 the ring node runs on clk through the
