@@ -222,8 +222,8 @@ global_connect
 # them as loads and sign-off does not. With the limit in place, the partition's ECO once put
 # 26 slow fanout buffers into a select net.
 # The repairs' new nets time as ideal until they are routed, so the two smallest buffers are
-# left out (round 1 of run 39 put buf_1 cells onto 0.6 pF), and so are the delay cells, which
-# the resizer otherwise takes as the next buffers (run 40 put two in series into a select net,
+# left out (round 1 of run 42 put buf_1 cells onto 0.6 pF), and so are the delay cells, which
+# the resizer otherwise takes as the next buffers (run 43 put two in series into a select net,
 # 2.5 ns). The hold repair gets the delay cells back.
 set_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}
 set_max_fanout 1000 [current_design]
