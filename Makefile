@@ -64,14 +64,15 @@ test:
 	bash scripts/run_tests.sh
 
 # Every level to GDS, then sign-off of the partition and the top, and the project's own checks
-# on the final databases. Every step runs whatever the steps before it gave, and the target
-# fails when any of them failed.
+# on the final databases. Every step runs whatever the steps before it gave, and the checks run
+# with -k, since after runs 37 to 40 the top's clock report stopped the checks behind it. The
+# target fails when any step failed.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run's figures.
 SIGNOFF_ARGS ?=
 SIGNOFF_STEPS = \
   "signoff run signoff/tdi_slice.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)" \
   "signoff run signoff/surcoat_tdi.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)" \
-  "$(MAKE) --no-print-directory checks-tdi_slice checks-surcoat_tdi flat-timing checks-selftest"
+  "$(MAKE) --no-print-directory -k checks-tdi_slice checks-surcoat_tdi flat-timing checks-selftest"
 
 signoff:
 	$(MAKE) --no-print-directory gds-tdi_slice routed-abstract-tdi_slice gds-surcoat_tdi views-surcoat_tdi
