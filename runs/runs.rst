@@ -48,6 +48,18 @@ run   level        stage reached                commit               WNS (ns)   
 34    surcoat_tdi  final (6_final)              2c2b746              -1.058      -2.445        +0.038      0          596,517
 35    surcoat_tdi  whole sign-off of run 34     after 2c2b746        -1.058      -2.446        -0.022      0          596,517
 36    surcoat_tdi  whole sign-off, recorded     after 2c2b746        -1.058      -2.446        -0.022      0          596,517
+37    tdi_slice    final, clean checkout        c2b10f1              +0.498      0             +0.025      0          444,566
+38    surcoat_tdi  final, clean checkout        c2b10f1              -0.813      -1.670        -0.288      0          608,570
+39    tdi_slice    whole sign-off of run 37     c2b10f1              met         0             met         0          444,566
+40    surcoat_tdi  whole sign-off of run 38     c2b10f1              -0.813      -1.671        -0.339      0          608,570
+41    surcoat_tdi  patch trial on run 34        after c2b10f1        -0.036      -0.070        +0.036      0          608,296
+42    surcoat_tdi  final, patch on run 34       3266d83              +0.137      0             +0.005      0          609,753
+43    surcoat_tdi  final, patch on run 38       8c2631a              -1.100      -7.701        +0.052      0          613,797
+44    surcoat_tdi  final, patch on run 38       731b4f6              -0.382      -1.499        +0.059      0          613,843
+45    surcoat_tdi  final, third patch round     c8b90ac              -0.192      -0.275        +0.059      0          614,018
+46    tdi_slice    whole sign-off of run 37     731b4f6              met         0             met         0          444,566
+47    surcoat_tdi  whole sign-off of run 42     after 3266d83        +0.161      0             +0.024      0          609,753
+48    surcoat_tdi  whole sign-off of run 45     c8b90ac              -0.192      -0.275        +0.044      0          614,018
 ====  ===========  ===========================  ===================  ==========  ============  ==========  =========  ============
 
 From run 23 on, the area column is the standard-cell area of the final level (clock trees,
@@ -92,11 +104,11 @@ Records of the runs that decided something:
 - ``r15_top_control_copies_and_grid.rst``: a copy of the interpolator control beside each
   interpolator, the top's new grid, fitted wire estimates and the equivalence holds (runs 30
   to 36).
+- ``r16_top_patch_and_clean_rebuild.rst``: ``make signoff`` from a clean checkout, the top's
+  patch on its extracted routed level, and the sign-off runs that followed (runs 37 to 48).
 
-The placed pictures in ``images/`` are of runs 5 and 6, and the final ones of runs 23 and 34
+The placed pictures in ``images/`` are of runs 5 and 6, and the final ones of runs 37 and 45
 (``make image-final-LEVEL``).
 
-``signoff.csv`` holds the main figures of the partition's whole sign-off run (run 25) and of
-the top's (run 36), written by ``signoff run --record``. Run 36 repeated run 35 with
-``--record``, whose record check had failed only for want of the top's rows; its figures are
-the same.
+``signoff.csv`` holds the main figures of the partition's whole sign-off run 46 and of the
+top's run 48, written by ``signoff run --record``.
