@@ -97,9 +97,9 @@ load miss, but its second round came back at -0.382 ns, behind a hold delay cell
 test-mode hold repair had put onto a path from ``u_slice3/stat_idle`` into the configuration
 registers. A third round repaired 29 nets and came back at -0.192 ns (run 45), and a fourth
 repaired 24 and came back at -0.210 ns, so the stage runs three rounds (commit c8b90ac). The
-third and fourth rounds were run by hand on run 44's database, with 6 and 8 threads, and the
-third round's database was then taken as the stage's output under its new key; the stage has
-not been run in one piece with three rounds. The final stage, GDS and views were run on it.
+third and fourth rounds ran as separate sessions on run 44's database, with 6 and 8 threads,
+and the third round's database was then taken as the stage's output under its new key; the
+stage has not been run in one piece with three rounds. The final stage, GDS and views were run on it.
 Run 45's worst path still runs through a hold delay cell:
 
 .. code-block:: text
