@@ -2647,6 +2647,10 @@ module surcoat_tdi_tb;
     // Power-on reset of every domain, applied twice. A reset synchronizer that powers up low
     // gives no falling edge, and a register on a gated clock would then keep its power-up
     // value through the first reset; the second one reaches every register as in silicon.
+    // The design's own assertions are held off until the first reset has acted: behind a
+    // synchronizer that powers up low, a partition's registers keep their random start values
+    // up to the first clock edge, where the assertions would judge them.
+    $assertoff;
     for (int pass = 0; pass < 2; pass++) begin
       #1;
       rst_n = 1'b0;
@@ -2655,6 +2659,7 @@ module surcoat_tdi_tb;
       powered_up = pass == 1;
       tap_steps(6, '1);
       clk_wait(30);
+      $asserton;
       ring_wait(6);
       rst_n = 1'b1;
       ring_rst_n = 1'b1;
