@@ -34,7 +34,8 @@ FLOW_PLACED := 3_3_detail_place
 # The top's ECO routes the whole level again, and a patch on its extracted routed database
 # repairs what that routing left over its limits
 FLOW_STAGES_tdi_slice := $(FLOW_STAGES)
-FLOW_STAGES_surcoat_tdi := $(filter-out 6_final:%,$(FLOW_STAGES)) 5_4_patch:patch:5_3_eco 6_final:final:5_4_patch
+FLOW_STAGES_surcoat_tdi := $(filter-out 6_final:%,$(FLOW_STAGES)) 5_4_patch:patch:5_3_eco \
+  5_5_final_eco:final-eco:5_4_patch 6_final:final:5_5_final_eco
 
 # The top's chains continue through the partition's segments, so the stitch reads their file
 FLOW_PARTITION_CHAINS := build/scan/tdi_slice/tdi_slice.chains
@@ -185,7 +186,7 @@ FLOW_GDS_INPUTS_surcoat_tdi := $(FLOW_BUILD)/tdi_slice/6_final.gds
 
 # From its clock tree on, the top times the partition by the routed partition's views
 FLOW_ROUTED_VIEWS := $(foreach corner,$(FLOW_VIEW_CORNERS),$(FLOW_ROUTED_ABSTRACT)/tdi_slice_$(corner).lib)
-$(foreach stem,4_cts 5_1_global_route 5_2_detail_route 5_3_eco 5_4_patch 6_final, \
+$(foreach stem,4_cts 5_1_global_route 5_2_detail_route 5_3_eco 5_4_patch 5_5_final_eco 6_final, \
   $(eval FLOW_STAGE_INPUTS_surcoat_tdi_$(stem) := $(FLOW_ROUTED_VIEWS)) \
   $(eval FLOW_STAGE_VARS_surcoat_tdi_$(stem) := PARTITION_VIEWS=$(FLOW_ROUTED_ABSTRACT)))
 # The top's clock tree stage sources its own changes to the ring domain's clock
@@ -195,6 +196,8 @@ FLOW_STAGE_INPUTS_surcoat_tdi_5_3_eco += $(FLOW_DIR)/scripts/surcoat_tdi/eco_rou
 # and its patch runs each extraction and repair in a session of its own
 FLOW_STAGE_INPUTS_surcoat_tdi_5_4_patch += $(FLOW_DIR)/scripts/corners.tcl $(FLOW_DIR)/scripts/extracted.tcl \
   $(FLOW_DIR)/scripts/surcoat_tdi/patch_extract.tcl $(FLOW_DIR)/scripts/surcoat_tdi/patch_round.tcl
+FLOW_STAGE_INPUTS_surcoat_tdi_5_5_final_eco += $(FLOW_DIR)/scripts/corners.tcl $(FLOW_DIR)/scripts/extracted.tcl \
+  $(FLOW_DIR)/scripts/surcoat_tdi/patch_extract.tcl $(FLOW_DIR)/scripts/surcoat_tdi/final_eco_repair.tcl
 
 $(call flow_level,tdi_slice,)
 $(call flow_level,surcoat_tdi,$(FLOW_ABSTRACT)/tdi_slice.lef)

@@ -1,0 +1,159 @@
+# Last ECO on the patched top, timed on the extracted wires of PATCH_SOURCE
+source $::env(FLOW_SCRIPTS)/corners.tcl
+set ::clock_tree_built 1
+set source $::env(PATCH_SOURCE)
+read_stage_corners $source
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(FLOW_BUILD)/${source}_$corner.spef
+}
+report_corner_slack "Routed, before the last ECO"
+global_connect
+global_route -start_incremental
+
+set block [ord::get_db_block]
+set reports $::env(FLOW_BUILD)/reports
+set touched {}
+
+# Delay cells off setup-failing paths. The patch's hold repairs put delay cells on nets that
+# later rounds moved and routed again, and in run 45 the worst setup path ran through one
+# (hold7741, 0.67 ns at the slow corner) whose hold path had 0.54 ns to spare without it. A delay
+# cell on a failing path comes off when the hold slack through it, less its delay at the fast
+# corner, keeps the hold margin both with test_mode at 0 and at 1.
+proc hold_slack_through {pin} {
+  set slack [get_property $pin slack_min]
+  set_case_analysis 1 [get_ports test_mode]
+  set slack [expr {min($slack, [get_property $pin slack_min])}]
+  set_case_analysis 0 [get_ports test_mode]
+  return $slack
+}
+
+# The paths are read in full first, since a path found before a change is not valid after it
+set candidates {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
+  set endpoint [get_full_name [get_property $path_end endpoint]]
+  set slack [get_property $path_end slack]
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port]} continue
+    set cell [get_cells -of_objects $pin]
+    if {[string match sg13g2_dlygate* [get_property $cell ref_name]]} {
+      lappend candidates [list [get_full_name $cell] $endpoint $slack]
+    }
+  }
+}
+
+set margin $::env(ECO_HOLD_MARGIN)
+set removed 0
+set seen {}
+foreach candidate $candidates {
+  lassign $candidate name endpoint slack
+  if {[dict exists $seen $name]} continue
+  dict set seen $name 1
+  set input [get_pins $name/A]
+  set output [get_pins $name/X]
+  set delay [expr {min([get_property $output arrival_min_rise] - [get_property $input arrival_min_rise],
+                       [get_property $output arrival_min_fall] - [get_property $input arrival_min_fall])}]
+  set spare [hold_slack_through $output]
+  if {$spare - $delay < $margin} {
+    puts [format "Last ECO: %s kept on the path to %s (%.3f ns), hold %.3f ns less %.3f ns" \
+      $name $endpoint $slack $spare $delay]
+    continue
+  }
+  set inst [$block findInst $name]
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm X] getNet]
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $in_net
+    }
+  }
+  foreach bterm [$out_net getBTerms] {
+    $bterm disconnect
+    $bterm connect $in_net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+  dict set touched [$in_net getName] $in_net
+  incr removed
+  puts [format "Last ECO: %s removed from the path to %s (%.3f ns), hold %.3f ns less %.3f ns" \
+    $name $endpoint $slack $spare $delay]
+}
+puts "Last ECO: $removed delay cells removed"
+
+# Buffers at the output ports that a partition pin drives. The stitch joins the last segment of
+# a chain straight to its scan output, and the ports must see a buffer, not a partition's pin.
+set port_master [[ord::get_db] findMaster sg13g2_buf_4]
+set core [$block getCoreArea]
+set buffered 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} continue
+  set net [$bterm getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "" || ![[[$driver getInst] getMaster] isBlock]} continue
+  set index 0
+  while {[$block findInst port_buffer_$index] ne "NULL"} {
+    incr index
+  }
+  set buffer [odb::dbInst_create $block $port_master port_buffer_$index]
+  set drive [odb::dbNet_create $block port_buffer_${index}_in]
+  $driver disconnect
+  $driver connect $drive
+  [$buffer findITerm A] connect $drive
+  [$buffer findITerm X] connect $net
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - 4000)}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - 4000)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  dict set touched [$net getName] $net
+  dict set touched [$drive getName] $drive
+  incr buffered
+  puts "Last ECO: port_buffer_$index at [$bterm getName], driven by [[$driver getInst] getName]/[[$driver getMTerm] getName]"
+}
+puts "Last ECO: $buffered output ports buffered"
+global_connect
+
+# New cells go to legal sites, and every other cell stays where it is
+set kept {}
+foreach inst [$block getInsts] {
+  if {![string match port_buffer_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend kept $inst
+  }
+}
+detailed_placement
+foreach inst $kept {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Touched nets lose their wires and are routed again
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "Last ECO: [dict size $touched] nets routed again"
+global_route -end_incremental -congestion_report_file $reports/$::env(PATCH_TARGET)_congestion.rpt
+
+set route_args [list -output_drc $reports/$::env(PATCH_TARGET)_route_drc.rpt -drc_report_iter_step 5 -verbose 1]
+detailed_route {*}$route_args
+for {set round 0} {$round < 3} {incr round} {
+  set violations [check_antennas -report_file $reports/$::env(PATCH_TARGET)_antennas.rpt]
+  puts "Last ECO: antenna round $round, $violations nets over the limit"
+  if {$violations == 0} {
+    break
+  }
+  repair_antennas $::env(ANTENNA_DIODE) -iterations 1 -ratio_margin 20
+  detailed_route {*}$route_args
+}
+
+write_db $::env(FLOW_BUILD)/$::env(PATCH_TARGET).odb
