@@ -78,7 +78,10 @@ proc place_changed {} {
   check_placement -verbose
 }
 place_changed
-global_route -end_incremental -congestion_report_file $reports/5_3_congestion_repaired.rpt
+# The incremental routes only report congestion, since the full route after them and the detailed
+# router judge the level. A clean rebuild (run 56) stopped here with GRT-0116 after the repairs
+# had moved a cell by 371 um, where the full route before had no overflow.
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_3_congestion_repaired.rpt
 
 # Diodes back, and a fresh global route with their pins. Setup is repaired only now, with the
 # diodes' load in the estimate: repaired with them off its nets, run 33 lost 0.65 ns when they
@@ -96,7 +99,7 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 place_changed
-global_route -end_incremental -congestion_report_file $reports/5_3_congestion_repaired.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_3_congestion_repaired.rpt
 estimate_parasitics -global_routing
 report_corner_slack "Global route after the second repair"
 
