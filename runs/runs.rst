@@ -60,6 +60,15 @@ run   level        stage reached                commit               WNS (ns)   
 46    tdi_slice    whole sign-off of run 37     731b4f6              met         0             met         0          444,566
 47    surcoat_tdi  whole sign-off of run 42     after 3266d83        +0.161      0             +0.024      0          609,753
 48    surcoat_tdi  whole sign-off of run 45     c8b90ac              -0.192      -0.275        +0.044      0          614,018
+49    surcoat_tdi  sign-off of run 45, stopped  ca7f6ea              not run     not run       not run     0          614,018
+50    surcoat_tdi  bench, gatesim of run 45     3317aff              none        none          none        none       614,018
+51    surcoat_tdi  final, last ECO on run 45    9b6d998              +0.128      0             +0.059      0          614,256
+52    tdi_slice    whole sign-off of run 37     3317aff              met         0             met         0          444,566
+53    surcoat_tdi  final, clock-leaf trial      after 9b6d998        +0.062      0             -0.008      0          not kept
+54    surcoat_tdi  whole sign-off of run 51     a45124d              +0.188      0             +0.044      0          614,256
+55    tdi_slice    final, clean checkout        9b6d998              +0.438      0             +0.026      0          444,522
+56    surcoat_tdi  ECO, stopped (GRT-0116)      9b6d998              -1.357      -31.244       -0.153      0          not kept
+57    surcoat_tdi  final, clean, from the ECO   9f59dc7              +0.083      0             +0.061      0          611,170
 ====  ===========  ===========================  ===================  ==========  ============  ==========  =========  ============
 
 From run 23 on, the area column is the standard-cell area of the final level (clock trees,
@@ -106,9 +115,13 @@ Records of the runs that decided something:
   to 36).
 - ``r16_top_patch_and_clean_rebuild.rst``: ``make signoff`` from a clean checkout, the top's
   patch on its extracted routed level, and the sign-off runs that followed (runs 37 to 48).
+- ``r17_last_eco_and_power_on.rst``: the bench's power-on and the gate-level runs from one
+  start state, the top's last ECO stage, a trial on the late clock leaves, and the sign-off
+  and clean rebuild that followed (runs 49 to 57).
 
-The placed pictures in ``images/`` are of runs 5 and 6, and the final ones of runs 37 and 45
+The placed pictures in ``images/`` are of runs 5 and 6, and the final ones of runs 37 and 51
 (``make image-final-LEVEL``).
 
 ``signoff.csv`` holds the main figures of the partition's whole sign-off run 46 and of the
-top's run 48, written by ``signoff run --record``.
+top's run 54, written by ``signoff run --record``. Run 52 matched the partition's within the
+check's 2%.
