@@ -88,9 +88,11 @@ together with ``scan_en`` and ``test_mode``, as the project's scan shift
 simulation does. In ``test_mode`` the reset synchronizers pass their pins
 through, so a low reset pin would clear the registers under shift.
 
-The flow writes one chain file per level, ``tdi_slice.chains`` and
-``surcoat_tdi.chains``, from the stitched database. The first line is a comment
-that says the file is generated and from which database. Then each chain
+The flow writes one chain file per level, ``tdi_slice.chains`` from the
+partition's stitched database and ``surcoat_tdi.chains`` from the top's final
+database, since the top's patch stage may move the first register of a chain
+(design specification, section Scan chains). The first line is a comment that
+says the file is generated and from which database. Then each chain
 follows in index order:
 
 - ``chain N in scan_in[N] out scan_out[N] length L``, where L counts the scan

@@ -195,7 +195,8 @@ FLOW_STAGE_INPUTS_surcoat_tdi_4_cts += $(FLOW_DIR)/scripts/surcoat_tdi/test_cloc
 FLOW_STAGE_INPUTS_surcoat_tdi_5_3_eco += $(FLOW_DIR)/scripts/surcoat_tdi/eco_route.tcl
 # and its patch runs each extraction and repair in a session of its own
 FLOW_STAGE_INPUTS_surcoat_tdi_5_4_patch += $(FLOW_DIR)/scripts/corners.tcl $(FLOW_DIR)/scripts/extracted.tcl \
-  $(FLOW_DIR)/scripts/surcoat_tdi/patch_extract.tcl $(FLOW_DIR)/scripts/surcoat_tdi/patch_round.tcl
+  $(FLOW_DIR)/scripts/surcoat_tdi/patch_extract.tcl $(FLOW_DIR)/scripts/surcoat_tdi/patch_round.tcl \
+  $(FLOW_DIR)/scripts/surcoat_tdi/port_clocks.tcl
 FLOW_STAGE_INPUTS_surcoat_tdi_5_5_final_eco += $(FLOW_DIR)/scripts/corners.tcl $(FLOW_DIR)/scripts/extracted.tcl \
   $(FLOW_DIR)/scripts/surcoat_tdi/patch_extract.tcl $(FLOW_DIR)/scripts/surcoat_tdi/final_eco_repair.tcl
 

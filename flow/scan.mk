@@ -5,9 +5,11 @@ SCAN_SIM_THREADS := 2
 SCAN_SRAM_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib
 
 # The flow stitches the chains (stage 3_2_scan_stitch). Its stitched or a later database gives
-# the chain file and the netlist that the flush simulates.
+# the chain file and the netlist that the flush simulates: the partition's stitched database,
+# and the top's final one, since the top's patch may give a chain another first register
+# (flow/scripts/surcoat_tdi/port_clocks.tcl).
 SCAN_DB_tdi_slice ?= $(FLOW_BUILD)/tdi_slice/3_2_scan_stitch.odb
-SCAN_DB_surcoat_tdi ?= $(FLOW_BUILD)/surcoat_tdi/3_2_scan_stitch.odb
+SCAN_DB_surcoat_tdi ?= $(FLOW_BUILD)/surcoat_tdi/6_final.odb
 SCAN_NETLIST_tdi_slice ?= $(SCAN_BUILD)/tdi_slice/tdi_slice.v
 SCAN_NETLIST_surcoat_tdi ?= $(SCAN_BUILD)/surcoat_tdi/surcoat_tdi.v
 

@@ -10,6 +10,8 @@ set source 5_3_eco
 foreach target {5_4_patch_1 5_4_patch_2 5_4_patch} {
   set ::env(PATCH_SOURCE) $source
   set ::env(PATCH_TARGET) $target
+  # Chain heads move in the first two rounds only, so that a later round repairs their links
+  set ::env(PATCH_PORT_CLOCKS) [expr {$target ne "5_4_patch"}]
   foreach script {patch_extract patch_round} {
     exec [info nameofexecutable] -no_init -no_splash -exit -threads [sta::thread_count] \
       $::env(FLOW_SCRIPTS)/surcoat_tdi/$script.tcl >@ stdout 2>@ stderr

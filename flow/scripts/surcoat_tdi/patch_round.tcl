@@ -100,6 +100,12 @@ proc remove_dead_buffers {net} {
   lappend clock_nets $net
 }
 
+# Chain heads near the core clock's mean arrival (port_clocks.tcl), in the rounds that
+# PATCH_PORT_CLOCKS allows; the rounds after them repair the moved links on their extracted wires
+if {$::env(PATCH_PORT_CLOCKS)} {
+  source $::env(FLOW_SCRIPTS)/surcoat_tdi/port_clocks.tcl
+}
+
 set latches {}
 foreach inst [$block getInsts] {
   if {[string match scan_lockup_* [$inst getName]] && [$inst findITerm GATE_N] ne "NULL"} {
