@@ -28,15 +28,15 @@ tdi_slice,bench_mbist_end_ns,252247
 tdi_slice,bench_mbist_start_ns,60126
 tdi_slice,bench_steady_from_ns,209685
 tdi_slice,bench_steady_to_ns,390060
-tdi_slice,cell_area_um2,444566
+tdi_slice,cell_area_um2,444523
 tdi_slice,core_area_um2,2.50111e+06
 tdi_slice,die_area_um2,2.54756e+06
 tdi_slice,excepted_endpoints,0
 tdi_slice,exceptions,6
-tdi_slice,hold_slack_ns,0.028418
+tdi_slice,hold_slack_ns,0.02901
 tdi_slice,period_ns,9.523
-tdi_slice,power_mw,64.6913
-tdi_slice,setup_slack_ns,0.452889
+tdi_slice,power_mw,64.6867
+tdi_slice,setup_slack_ns,0.392784
 tdi_slice,synth_cells,10769
 tdi_slice,timed_endpoints,36164
-tdi_slice,wire_length_um,1.77737e+06
+tdi_slice,wire_length_um,1.7773e+06
