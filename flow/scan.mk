@@ -49,9 +49,11 @@ endef
 $(eval $(call scan_level,tdi_slice))
 $(eval $(call scan_level,surcoat_tdi))
 
-# The flush must fail on a partition netlist whose scan inputs of two chains are swapped
+# The flush must fail on a partition netlist whose scan inputs of two chains are swapped, and
+# on a chain file that lists two neighbouring registers of chain 2 the wrong way round
 .PHONY: scan-flush-selftest scan
-scan-flush-selftest: $(SCAN_NETLIST_tdi_slice) $(SCAN_BUILD)/tdi_slice/tdi_slice.chains scripts/scan_flush scripts/swap_scan_inputs
+scan-flush-selftest: $(SCAN_NETLIST_tdi_slice) $(SCAN_BUILD)/tdi_slice/tdi_slice.chains scripts/scan_flush scripts/swap_scan_inputs \
+  scripts/swap_chain_cells
 	mkdir -p $(SCAN_BUILD)/selftest
 	scripts/swap_scan_inputs $(SCAN_NETLIST_tdi_slice) $(SCAN_BUILD)/tdi_slice/tdi_slice.chains $(SCAN_BUILD)/selftest/tdi_slice.v
 	if $(call scan_flush,tdi_slice,$(SCAN_BUILD)/selftest/tdi_slice.v,$(SCAN_BUILD)/tdi_slice/tdi_slice.chains,$(SCAN_BUILD)/selftest/flush) \
@@ -60,6 +62,13 @@ scan-flush-selftest: $(SCAN_NETLIST_tdi_slice) $(SCAN_BUILD)/tdi_slice/tdi_slice
 	grep "^FAIL chain" $(SCAN_BUILD)/selftest/flush.log
 	grep -q "^FAIL chain 0:" $(SCAN_BUILD)/selftest/flush.log
 	grep -q "^FAIL chain 1:" $(SCAN_BUILD)/selftest/flush.log
-	@echo "scan flush fails on the swapped scan inputs, as it should"
+	scripts/swap_chain_cells $(SCAN_BUILD)/tdi_slice/tdi_slice.chains $(SCAN_BUILD)/selftest/swapped.chains
+	if $(call scan_flush,tdi_slice,$(SCAN_NETLIST_tdi_slice),$(SCAN_BUILD)/selftest/swapped.chains,$(SCAN_BUILD)/selftest/order) \
+	  > $(SCAN_BUILD)/selftest/order.log 2>&1; then \
+	  echo "scan flush passed a chain file with two registers swapped"; exit 1; fi
+	grep "^FAIL chain" $(SCAN_BUILD)/selftest/order.log
+	test "$$(grep -c '^FAIL chain' $(SCAN_BUILD)/selftest/order.log)" = 1
+	grep -q "^FAIL chain 2: 2 listed registers" $(SCAN_BUILD)/selftest/order.log
+	@echo "scan flush fails on the swapped scan inputs and on the swapped chain file, as it should"
 
 scan: scan-flush-tdi_slice scan-flush-surcoat_tdi scan-flush-selftest
