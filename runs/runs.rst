@@ -69,6 +69,10 @@ run   level        stage reached                commit               WNS (ns)   
 55    tdi_slice    final, clean checkout        9b6d998              +0.438      0             +0.026      0          444,522
 56    surcoat_tdi  ECO, stopped (GRT-0116)      9b6d998              -1.357      -31.244       -0.153      0          not kept
 57    surcoat_tdi  final, clean, from the ECO   9f59dc7              +0.083      0             +0.061      0          611,170
+58    tdi_slice    whole sign-off of run 55     dc0d42a              +0.393      0             +0.029      0          444,523
+59    surcoat_tdi  final, patch with new heads  3ad71e3              +0.114      0             +0.078      0          611,282
+60    surcoat_tdi  whole sign-off of run 59     9d959f1              +0.114      0             +0.067      0          611,282
+61    tdi_slice    4_cts, 5_2 again, DEF diff   dc0d42a              as run 55   as run 55     as run 55   0          not kept
 ====  ===========  ===========================  ===================  ==========  ============  ==========  =========  ============
 
 From run 23 on, the area column is the standard-cell area of the final level (clock trees,
@@ -118,10 +122,12 @@ Records of the runs that decided something:
 - ``r17_last_eco_and_power_on.rst``: the bench's power-on and the gate-level runs from one
   start state, the top's last ECO stage, a trial on the late clock leaves, and the sign-off
   and clean rebuild that followed (runs 49 to 57).
+- ``r18_chain_heads_and_clean_signoff.rst``: chain heads near the mean clock arrival, the
+  whole sign-off of both levels on the clean rebuild, the chain flush in chain order, and
+  which stages rebuild exactly (runs 58 to 61).
 
-The placed pictures in ``images/`` are of runs 5 and 6, and the final ones of runs 37 and 51
+The placed pictures in ``images/`` are of runs 5 and 6, and the final ones of runs 55 and 59
 (``make image-final-LEVEL``).
 
-``signoff.csv`` holds the main figures of the partition's whole sign-off run 46 and of the
-top's run 54, written by ``signoff run --record``. Run 52 matched the partition's within the
-check's 2%.
+``signoff.csv`` holds the main figures of the partition's whole sign-off run 58 and of the
+top's run 60, written by ``signoff run --record``.
