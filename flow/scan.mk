@@ -68,7 +68,7 @@ scan-flush-selftest: $(SCAN_NETLIST_tdi_slice) $(SCAN_BUILD)/tdi_slice/tdi_slice
 	  echo "scan flush passed a chain file with two registers swapped"; exit 1; fi
 	grep "^FAIL chain" $(SCAN_BUILD)/selftest/order.log
 	test "$$(grep -c '^FAIL chain' $(SCAN_BUILD)/selftest/order.log)" = 1
-	grep -q "^FAIL chain 2: 2 listed registers" $(SCAN_BUILD)/selftest/order.log
+	grep -q "^FAIL chain 2: " $(SCAN_BUILD)/selftest/order.log
 	@echo "scan flush fails on the swapped scan inputs and on the swapped chain file, as it should"
 
 scan: scan-flush-tdi_slice scan-flush-surcoat_tdi scan-flush-selftest

@@ -105,8 +105,11 @@ same long wire as before, with 0.35 ns left. The mutant survivors are the same a
 **The chain flush in chain order.** Before this, the flush compared only each chain's output
 with its input after the listed number of shifts. It therefore passed run 59's netlists with
 the chain file of the stitched database, whose first five heads the patch had since moved.
-The bench now also reads, at one cycle, the output of every scan register that the chain file
-lists. It expects at each register the bit that went in at that register's place. On run 59
+The bench now also reads the output of every scan register that the chain file lists, at
+eight cycles in a row. It expects at each register the bit that went in at that register's
+place. Two registers listed the wrong way round hold the same bit at a given cycle half the
+time, so a single reading would miss such a swap in one case out of two; eight readings miss
+it in one case out of 256. On run 59
 the flush passes with the chain file of the final database: 24 chains, 21,637 bits at the
 outputs and 20,075 registers in order. With the stitched database's file it fails on chains
 4, 6, 16, 17 and 18, exactly the five whose heads moved. Its self-test in CI now also swaps
