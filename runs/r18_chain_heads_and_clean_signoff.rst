@@ -2,7 +2,7 @@ Chain heads near the mean clock arrival, and sign-off of the clean rebuild
 ==========================================================================
 
 Run 54 left the top with one open sign-off check: the skew of its port registers. This record
-covers runs 58 to 61. It also covers a look at which of the flow's stages rebuild the same
+covers runs 58 to 62. It also covers a look at which of the flow's stages rebuild the same
 layout from the same inputs.
 
 **Which registers were over.** Sign-off compares each register on a port path with the mean
@@ -134,5 +134,14 @@ nothing here. ``5_1_global_route`` also matches run 37's, in DEF and in its rout
 ``5_2_detail_route`` run twice more on 4 threads gave run 55's DEF exactly. Run 37's detailed
 route, made in an earlier session from the same key, DEF and guides, differs from all three.
 That layout therefore came from a routing that no run on this machine gives today. We have not
-found the cause. Runs 55, 57 and 59 rebuild from committed files on this machine, and their
-layouts are the ones signed off here.
+found the cause.
+
+The top behaves differently (run 62). We ran its ``4_cts``, ``5_1_global_route`` and
+``5_2_detail_route`` again on 8 threads from run 57's detailed placement. The clock tree and
+the global route came out with the same cells, nets, placement and routing guides. Their DEF
+files differ only in the order in which cells are listed on the supply nets. The detailed
+route then differs: the rerun's layout has 101 antenna diodes where run 57's has 113, and
+different wires. So a clean checkout does not rebuild the top of runs 57 and 59 exactly, even
+on this machine. The top signed off here is run 59, whose stages up to the ECO are those of
+run 57. Another rebuild would need its own sign-off run. The partition's layout of run 55
+rebuilds exactly on this machine.

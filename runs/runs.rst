@@ -73,6 +73,7 @@ run   level        stage reached                commit               WNS (ns)   
 59    surcoat_tdi  final, patch with new heads  3ad71e3              +0.114      0             +0.078      0          611,282
 60    surcoat_tdi  whole sign-off of run 59     9d959f1              +0.114      0             +0.067      0          611,282
 61    tdi_slice    4_cts, 5_2 again, DEF diff   dc0d42a              as run 55   as run 55     as run 55   0          not kept
+62    surcoat_tdi  4_cts to 5_2 again, diff     ee6eb56              not timed   not timed     not timed   0          not kept
 ====  ===========  ===========================  ===================  ==========  ============  ==========  =========  ============
 
 From run 23 on, the area column is the standard-cell area of the final level (clock trees,
@@ -124,7 +125,7 @@ Records of the runs that decided something:
   and clean rebuild that followed (runs 49 to 57).
 - ``r18_chain_heads_and_clean_signoff.rst``: chain heads near the mean clock arrival, the
   whole sign-off of both levels on the clean rebuild, the chain flush in chain order, and
-  which stages rebuild exactly (runs 58 to 61).
+  which stages rebuild exactly (runs 58 to 62).
 
 The placed pictures in ``images/`` are of runs 5 and 6, and the final ones of runs 55 and 59
 (``make image-final-LEVEL``).

@@ -4,7 +4,7 @@ SURCOAT-TDI is the digital time-delay-integration engine of a four-band CMOS sat
 
 ![surcoat_tdi after routing, run 59](runs/images/surcoat_tdi_final.png)
 
-Both levels are signed off, on layouts built by the committed flow from a clean checkout. `signoff run signoff/tdi_slice.toml` ends in `SIGNOFF PASS tdi_slice: 28 passed` on the partition of run 55, built from a clean checkout of commit 9b6d998 (run 58, commit dc0d42a). `signoff run signoff/surcoat_tdi.toml` ends in `SIGNOFF PASS surcoat_tdi: 30 passed` on the top of run 59 (run 60, commit 9d959f1). Run 59 takes the clean rebuild's top (run 57, commit 9f59dc7) up to its ECO stage and runs the patch, last ECO and final stages of commit 3ad71e3, whose patch gives a scan chain a new first register where the stitched one is clocked too far from the mean arrival. Setup and hold are met in every mode at every corner, and so are port-register skew, every slew, load and fanout limit, IR, DRC, LVS, equivalence, the testbench on RTL and gate-level simulation of both netlists. The project's own checks pass at both levels, except its clock report at the top, whose own 0.5 ns limit on register skew is not met (1.375 ns on `clk`, 0.567 ns on `tap_tck`, run 59; listed in `signoff/pending`). `make signoff` takes both levels from a clean checkout to GDS, then runs `signoff run` on both levels and the project's own checks. On this machine the partition's clock tree, global route and detailed route stages gave the same layout again from the same inputs; run 37's detailed route, from an earlier session, did not, and the top's stages were not run twice to compare (`runs/r18_chain_heads_and_clean_signoff.rst`). `runs/signoff.csv` holds the figures of runs 58 and 60, written by `signoff run --record`.
+Both levels are signed off, on layouts built by the committed flow from a clean checkout. `signoff run signoff/tdi_slice.toml` ends in `SIGNOFF PASS tdi_slice: 28 passed` on the partition of run 55, built from a clean checkout of commit 9b6d998 (run 58, commit dc0d42a). `signoff run signoff/surcoat_tdi.toml` ends in `SIGNOFF PASS surcoat_tdi: 30 passed` on the top of run 59 (run 60, commit 9d959f1). Run 59 takes the clean rebuild's top (run 57, commit 9f59dc7) up to its ECO stage and runs the patch, last ECO and final stages of commit 3ad71e3, whose patch gives a scan chain a new first register where the stitched one is clocked too far from the mean arrival. Setup and hold are met in every mode at every corner, and so are port-register skew, every slew, load and fanout limit, IR, DRC, LVS, equivalence, the testbench on RTL and gate-level simulation of both netlists. The project's own checks pass at both levels, except its clock report at the top, whose own 0.5 ns limit on register skew is not met (1.375 ns on `clk`, 0.567 ns on `tap_tck`, run 59; listed in `signoff/pending`). `make signoff` takes both levels from a clean checkout to GDS, then runs `signoff run` on both levels and the project's own checks. On this machine the partition's clock tree, global route and detailed route stages gave the same layout again from the same inputs (run 37's detailed route, from an earlier session, did not). The top's did not: its clock tree and global route came out the same but for the order of the cells on the supply nets, and its detailed route then differed, so a clean checkout builds a top close to, but not the same as, run 59, and such a rebuild would need its own sign-off run (run 62, `runs/r18_chain_heads_and_clean_signoff.rst`). `runs/signoff.csv` holds the figures of runs 58 and 60, written by `signoff run --record`.
 
 The RTL is frozen at commit 09c5f53. Later RTL changes need a reason from a report, a review or a failing test, named in the commit message. One has been made since: commit 9a951bc gives each interpolator its own copy of the interpolator control, for the setup misses of run 29.
 
