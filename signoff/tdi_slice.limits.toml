@@ -24,3 +24,8 @@ uncertainty_ns = [0.05, 0.3]
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
+
+# RTL frozen: the outline that 56% utilization gives (die 1,882.56 x 1,353.24 um); the die may not grow
+[[goal]]
+figure = "die_area_um2"
+max = 2548000
