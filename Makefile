@@ -10,6 +10,7 @@ include flow/scan.mk
 include murphi/model.mk
 include scripts/xcheck.mk
 include scripts/checks.mk
+include flow/images.mk
 
 SIGNOFF_THREADS ?= 4
 
