@@ -6,32 +6,134 @@ SURCOAT-TDI is delivered as the hardened top ``surcoat_tdi``, which contains
 four placed copies of the hardened partition ``tdi_slice``. These notes say what
 chip integration must provide and what it receives. The rules and figures they
 rely on are given in *SURCOAT-TDI design specification* and *SURCOAT-TDI ports
-and registers*, and we cite them by section rather than repeat them.
+and registers*, and we cite them by section rather than repeat them. Figures
+from the layout are those of the signed-off top of run 59 and partition of run
+55.
+
+
+Supply
+======
+
+The block is 7,659.84 x 1,992.06 um. Supply enters at six taps per rail, three
+on the north edge and three on the south, each a 10 x 8 um TopMetal2 pin at the
+end of a channel between two partitions. These pins are the block's only supply
+pins. The table gives the tap centres from the final database of run 59, with
+the origin at the south-west corner of the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - between
+     - VSS tap, x (um)
+     - VDD tap, x (um)
+   * - 1
+     - ``u_slice0`` and ``u_slice1``
+     - 1,906.66
+     - 1,921.54
+   * - 2
+     - ``u_slice1`` and ``u_slice2``
+     - 3,818.98
+     - 3,833.86
+   * - 3
+     - ``u_slice2`` and ``u_slice3``
+     - 5,731.30
+     - 5,746.18
+
+On the south edge every tap spans y = 0 to 8 um, and on the north edge y =
+1,984.06 to 1,992.06 um. Inside the block each tap continues as an 18 um
+TopMetal2 spine through the first three TopMetal2 straps of its rail.
+
+The block routes signals up to TopMetal1 and uses TopMetal2 for its own grid,
+straps of 24 um in pairs every 60 um that cover about 80% of the die, and the
+LEF abstract blocks TopMetal2 over the whole block. The chip's grid must
+therefore meet the taps at the die edge and must not cross the block in
+TopMetal2. The two taps of a channel are only 4.88 um apart. Where the chip's
+feed lines to them run side by side for over 50 um and either is wider than 5
+um, they must be spread to 5 um apart (the kit's TM2.bR).
+
+The march is the heavier of the two workloads. The top's sign-off reads 309.4 mW
+for it (run 60), which is 258 mA a rail at 1.2 V, or 43 mA a tap on average,
+and 54 mA a tap at the 1.25 times that the IR-drop limit is counted at. The
+block's own drop is measured from its taps (0.83% on VDD and 0.79% on VSS at the
+top, 0.077% in a partition, runs 58 and 60), so the chip's drop up to the taps
+adds to it. The IR-drop budget and its split between the levels are in design
+specification, section IR drop.
+
 
 Clocks and resets
 =================
 
-The chip provides ``clk`` at 105 MHz, ``ring_clk`` at 25 MHz and ``tap_tck`` at
-20 MHz, each asynchronous to the others. In scan shift ``clk`` runs at 25 MHz,
-and with ``test_mode`` high it also clocks the ring node. TCK may be stopped at
-any time, also during a march.
+.. list-table::
+   :header-rows: 1
 
-The three resets ``rst_n``, ``ring_rst_n`` and ``tap_trst_n`` are active low and
-asynchronous. Each must be held for its minimum length with its own clock
-running (design specification, section Resets), and they may be asserted alone,
-together or in any order. ``scan_en`` and ``test_mode`` are held low in
-functional use.
+   * - clock
+     - frequency
+     - pin
+     - note
+   * - ``clk``
+     - 105 MHz, 25 MHz in scan shift
+     - south, centre
+     - core, MBIST and every SRAM
+   * - ``ring_clk``
+     - 25 MHz
+     - west
+     - replaced by ``clk`` inside the block while ``test_mode`` is high
+   * - ``tap_tck``
+     - 20 MHz
+     - west
+     - may be stopped at any time, also during a march
+
+The three clocks are asynchronous to each other. At the slow corner ``clk``
+reaches the top's registers 4.30 to 5.68 ns after its pin, 4.83 ns on average,
+and the partitions' ``clk`` pins at 2.18 ns. ``ring_clk`` reaches its registers
+at 1.08 ns and ``tap_tck`` at 3.83 ns on average (``make checks-surcoat_tdi`` on
+run 59).
+
+The resets are active low, asserted asynchronously and released through a
+synchronizer two edges of their own clock after the pin rises. They are
+independent, so each may be asserted alone, together with the others or in any
+order. Each must be held for its minimum length while its clock runs, because
+the lengths are counted in cycles of a running clock and cover the
+synchronizers on the other side of every crossing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - reset
+     - minimum length
+     - effect when asserted alone
+   * - ``rst_n``
+     - 24 ``clk`` cycles
+     - All ``clk``-domain state returns to its reset value, registers and
+       MBIST results included. Ring packets are refused with status ``11``.
+       After release no row is requested until every ADC bus has been quiet
+       for 128 cycles.
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles
+     - The ring node alone. A transfer in flight completes as sent or not at
+       all, and the registers keep their values.
+   * - ``tap_trst_n``
+     - 4 ``tap_tck`` cycles
+     - The TAP goes to Test-Logic-Reset. A running march continues and its
+       results are kept.
+
+The full rules, and what each port does during and after a reset, are in design
+specification, section Resets, and ports and registers, section Ports around
+resets. ``clk`` must also run while ``rst_n`` is low, so that a march stopped by
+the reset leaves the SRAMs' BIST enable with the idle cycle that the macro
+needs. ``scan_en`` and ``test_mode`` are held low in functional use.
+
 
 ADC buses and row control
 =========================
 
 The column ADC circuits abut the north edge, and each ADC bus enters over its
 own partition in column order (design specification, section Floorplan). The
-block gives the ADC side 3.8 ns of the period for its inputs and drives
-``adc<p>_ready`` from a register with 4.8 ns left outside (design specification,
-section Port budgets). The ADCs must not be reset with ``rst_n``, and they must
-keep the request-to-data and gap limits of ports and registers, section ADC
-buses, because the block's recovery from a core reset depends on them.
+ADCs are outside every reset of the block, and they must keep the
+request-to-data and gap limits of ports and registers, section ADC buses,
+because the block's recovery from a core reset depends on them.
 
 ``row_sync`` comes from the imager's line timing once per line period. Pulses
 closer than the line period of the throughput budget (design specification,
@@ -39,12 +141,107 @@ section Throughput budget) can make periods overrun, which STATUS.OVERRUN
 reports. The ADC sequencer takes the row requests on ``row_valid``,
 ``row_ready`` and ``row_index``.
 
+
 Output
 ======
 
-The serializer across the die takes the ``out_`` bus, with 4.8 ns outside in
-both directions, at the south centre. It may hold ``out_ready`` low for any
-time, which delays lines but never changes them.
+The serializer across the die takes the ``out_`` bus at the south centre. It may
+hold ``out_ready`` low for any time, which delays lines but never changes them.
+
+
+Port budgets
+============
+
+The constraints in ``sdc/surcoat_tdi/`` give each port the time outside the
+block below, as its maximum input or output delay. Every minimum delay is 0 ns.
+Every input is driven by ``sg13g2_buf_4``, and outputs carry 20 fF, or 50 fF on
+the ``out_`` bus.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 16 12 24
+
+   * - ports
+     - dir
+     - ``func``, ``capture``, ``mbist``
+     - ``shift``
+     - counted from
+   * - ``adc<p>_valid``, ``adc<p>_first``, ``adc<p>_data``
+     - in
+     - 3.8 ns
+     - 20 ns
+     - mean ``clk`` arrival
+   * - ``adc<p>_ready``
+     - out
+     - 4.8 ns
+     - 20 ns
+     - mean ``clk`` arrival
+   * - ``row_sync``, ``row_ready``
+     - in
+     - 3.8 ns
+     - 20 ns
+     - mean ``clk`` arrival
+   * - ``row_valid``, ``row_index``
+     - out
+     - 4.8 ns
+     - 20 ns
+     - mean ``clk`` arrival
+   * - ``out_ready``
+     - in
+     - 4.8 ns
+     - 20 ns
+     - mean ``clk`` arrival
+   * - ``out_valid``, ``out_data``, ``out_first``, ``out_last``
+     - out
+     - 4.8 ns
+     - 20 ns
+     - mean ``clk`` arrival
+   * - ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``
+     - in
+     - 3.8 ns
+     - 20 ns
+     - mean ``clk`` arrival
+   * - ``scan_out``
+     - out
+     - 4.8 ns
+     - 20 ns
+     - mean ``clk`` arrival
+   * - ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 20 ns
+     - 20 ns
+     - ``ring_clk`` pin
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 20 ns
+     - 20 ns
+     - ``ring_clk`` pin
+   * - ``tap_trst_n``, ``tap_tms``, ``tap_tdi``
+     - in
+     - 25 ns
+     - 25 ns
+     - ``tap_tck`` pin
+   * - ``tap_tdo``
+     - out
+     - 25 ns
+     - 25 ns
+     - ``tap_tck`` pin
+
+The ``clk`` ports are counted from the mean arrival of ``clk`` at the block's
+registers, about 4.8 ns after the pin at the slow corner, and not from the pin.
+The chip must therefore clock the column ADCs and the serializer near that
+arrival, or time them with the Liberty views, whose arcs are referred to the
+``clk`` pin and carry the insertion delay. In the views of run 59, for example,
+``adc0_data[0]`` has a setup of -2.16 ns and a hold of 2.27 ns at the slow
+corner (1.15 ns hold at the fast corner), and ``out_valid`` changes 5.23 to 6.59
+ns after the ``clk`` edge at the slow corner.
+
+``test_mode`` and ``scan_en`` are constants in every mode (0 in ``func`` and
+``mbist``, 1 in ``shift``, and ``test_mode`` 1 with ``scan_en`` 0 in
+``capture``), and in ``capture`` ``rst_n`` is held high. Sign-off times every
+mode at the slow and fast corners with 0.3 ns of setup uncertainty, 50 ps of
+hold uncertainty and 5% derates.
+
 
 Configuration ring
 ==================
@@ -56,22 +253,87 @@ Software must keep that spacing and reads a register with two read packets. It
 writes RUN_LINES and the four fractions before a START and checks
 STATUS.START_REFUSED after it.
 
-The ring pins are timed against the ``ring_clk`` pin in every mode, with half the
-ring period outside. With ``test_mode`` high the ring node runs on ``clk``,
-about 5 ns into the core tree at the slow corner, and each ring input passes a
-delay line of about 5.6 ns (slow) or 2.3 ns (fast) before the node. The tester
-may change the ring inputs at the ``ring_clk`` edge in every mode.
+With ``test_mode`` high the ring node runs on ``clk``, about 5 ns into the core
+tree at the slow corner, and each ring input passes a delay line of about 5.6 ns
+(slow) or 2.3 ns (fast) before the node. The tester may change the ring inputs
+at the ``ring_clk`` edge in every mode.
 
-TAP
-===
 
-The TAP instruction list is in design specification, section TAP, and the data
-register layouts in ports and registers, section TAP data registers. The TAP
-has no boundary register and is not on the scan chains. ``tap_tdo`` changes just
-after the rising edge of TCK instead of after the falling edge, so the tester
-samples it on the rising edge with the block's clock-to-output delay as its
-hold time. A burn-in march is one write of MBIST_CTRL followed by reads of
-MBIST_STATUS until done is set and busy is clear.
+TAP and MBIST
+=============
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register that captures
+``0101``. It has no boundary register and is not on the scan chains. After
+``tap_trst_n`` or Test-Logic-Reset the instruction is IDCODE.
+
+.. list-table:: TAP instruction list
+   :header-rows: 1
+
+   * - code
+     - instruction
+     - data register
+   * - ``0001``
+     - IDCODE
+     - 32 bits, captures ``32'h15C7D001``
+   * - ``1000``
+     - MBIST_CTRL
+     - 11 bits, pass count in bits 9:0 and start in bit 10
+   * - ``1001``
+     - MBIST_STATUS
+     - 213 bits, read only
+   * - ``1111`` and every other code
+     - BYPASS
+     - 1 bit
+
+Every data register shifts bit 0 first, and the bit layouts are in ports and
+registers, section TAP data registers. ``tap_tdo`` is launched on the rising
+edge of TCK instead of the falling edge, so the tester samples it on the next
+rising edge, with the block's clock-to-output delay as its hold time. It is 0
+outside Shift-IR and Shift-DR.
+
+One march engine in each partition and one at the top run March C- over all 19
+macros in parallel, started by the same pulse. Macro 4p + i is
+``u_slice<p>.u_sram<i>``, and macros 16 to 18 are ``u_realign0`` to
+``u_realign2``. A march is run as follows:
+
+#. Stop imaging. A request is refused while a run is active or a START is
+   pending, and unless STATUS.IDLE reads 1.
+#. Load MBIST_CTRL (``1000``) with the pass count (1 to 1,023) in bits 9:0 and
+   start = 1 in bit 10. Its Update-DR raises the request to the core.
+#. Let TCK run for at least 8 cycles, then capture MBIST_STATUS (``1001``). Bit
+   3 shows the request accepted, bit 2 refused.
+#. Poll MBIST_STATUS, or STATUS.MBIST_BUSY over the ring, until done (bit 0) is
+   1 and busy (bit 1) is 0. The status bits cross into TCK through
+   synchronizers, so TCK must run for a few cycles in Run-Test/Idle before each
+   Capture-DR. The testbench uses three.
+#. That capture carries the fail flag of macro m in bit 4 + m and its first
+   failing address in bits 23 + 10m to 23 + 10m + 9. Before done they read 0.
+
+Each engine is busy for 10,240 x passes + 6 ``clk`` cycles: ten operations on
+each of the 1,024 words a pass, plus the idle cycles around the change of the
+macros' BIST enable (design specification, section MBIST). The request and the
+status add a few TCK cycles at each end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - passes
+     - ``clk`` cycles
+     - time at 105 MHz
+   * - 1
+     - 10,246
+     - 97.6 us
+   * - 2
+     - 20,486
+     - 195.1 us
+   * - 1,023
+     - 10,475,526
+     - 99.8 ms
+
+While a march runs, the block requests no rows and takes no ADC beats, and a
+START is refused. A burn-in screen is therefore one load of MBIST_CTRL followed
+by reads of MBIST_STATUS, with imaging stopped.
+
 
 Scan chains
 ===========
@@ -80,20 +342,30 @@ There are 24 chains, chain k from ``scan_in[k]`` to ``scan_out[k]``, one per
 tester channel. Shift runs at 25 MHz on ``clk`` with ``scan_en`` and
 ``test_mode`` high, and capture at 105 MHz with ``scan_en`` low and
 ``test_mode`` high. The scan ports sit on the south edge under the partitions
-whose segments they feed. Chain lengths, the lockup latches and the registers
-left out are given in design specification, section Scan chains.
+whose segments they feed.
+
+Chain 6p + i runs from its scan input through 175 to 177 of the top's
+registers, then a lockup latch and segment i of partition p (660 or 661
+registers), to its scan output. Chains hold 836 or 837 scan registers, so a full
+load takes 837 shift cycles, 33.5 us at 25 MHz. The 25 lockup latches are
+``sg13g2_dllrq_1``. ``scan_lockup_<k>`` sits before the partition on chain k,
+and ``scan_lockup_0_1`` where chain 0 enters the 72 registers of the ring node,
+which run on ``clk`` in test mode through the test clock mux. The TAP's 262
+registers are not scanned. Design specification, section Scan chains, derives
+these figures.
 
 During shift ``rst_n``, ``ring_rst_n`` and ``tap_trst_n`` must be held high
 together with ``scan_en`` and ``test_mode``, as the project's scan shift
 simulation does. In ``test_mode`` the reset synchronizers pass their pins
-through, so a low reset pin would clear the registers under shift.
+through, so a low reset pin would clear the registers under shift. During the
+capture pulses ``rst_n`` is held high as well.
 
 The flow writes one chain file per level, ``tdi_slice.chains`` from the
 partition's stitched database and ``surcoat_tdi.chains`` from the top's final
 database, since the top's patch stage may move the first register of a chain
-(design specification, section Scan chains). The first line is a comment that
-says the file is generated and from which database. Then each chain
-follows in index order:
+(design specification, section Scan chains). ``make scan`` writes them to
+``build/scan/<level>/``. The first line is a comment that says the file is
+generated and from which database. Then each chain follows in index order:
 
 - ``chain N in scan_in[N] out scan_out[N] length L``, where L counts the scan
   registers of the chain and leaves out its lockup latches
@@ -103,15 +375,15 @@ follows in index order:
 
 A cell inside a partition is written with the instance name first, as
 ``u_sliceP/CELL``, and the top's own cells by their hierarchical names. The
-start of chain 0 of the top, for example, reads:
+start of chain 0 of the top reads:
 
 .. code-block:: text
 
-   chain 0 in scan_in[0] out scan_out[0] length 823
+   chain 0 in scan_in[0] out scan_out[0] length 837
      scan u_config_regs.u_req_sync.stage1$_DFF_PN0_
      scan u_config_regs.u_req_sync.q$_DFF_PN0_
 
-Further on, the same chain passes the latch before the ``ring_clk`` registers,
+Further on, the same chain passes the latch before the ring node's registers,
 those registers, and the latch before the partition:
 
 .. code-block:: text
@@ -120,25 +392,16 @@ those registers, and the latch before the partition:
      scan u_ring_node.ring_out_valid$_DFF_PN0_
      ...
      lockup scan_lockup_0
-     scan u_slice0/g_bank[2].u_datapath.capture[19]$_DFF_P_
+     scan u_slice0/g_bank[2].u_datapath.capture[22]$_DFF_P_
 
-Power
-=====
-
-Supply enters at six taps per rail on TopMetal2, three on the north edge and
-three on the south, each a 10 x 8 um TopMetal2 pin at the end of a channel between
-partitions. The block routes signals up to TopMetal1 and uses TopMetal2 for its
-own grid, which covers about 80% of the die, so the chip's grid must meet the
-taps at the die edge and not cross the block in TopMetal2. Each tap must be fed
-with its share of the current, about 36 mA at the march's power. The IR-drop
-budget and the power estimate are in design specification, section IR drop.
 
 Hand-off views
 ==============
 
-The hand-off holds these views of both ``tdi_slice`` and ``surcoat_tdi``, built
-by the Makefile from a clean checkout (``make signoff`` builds them all). Paths
-are under ``build/``, which is not committed.
+The hand-off holds these views of ``tdi_slice`` and ``surcoat_tdi``, built by
+the Makefile from a clean checkout. ``make views`` gathers them, with a manifest
+of the files, in ``build/views/``. The table gives the files as the flow writes
+them, under ``build/``, which is not committed.
 
 .. list-table::
    :header-rows: 1
@@ -149,11 +412,13 @@ are under ``build/``, which is not committed.
      - ``surcoat_tdi``
    * - GDS
      - ``flow/tdi_slice/6_final.gds``
-     - ``flow/surcoat_tdi/6_final.gds``, with the four partitions' GDS merged
+     - ``flow/surcoat_tdi/6_final.gds``, with the partitions' and the SRAMs'
+       GDS merged
    * - LEF abstract
      - ``flow/tdi_slice/routed/tdi_slice.lef``
      - ``flow/surcoat_tdi/views/surcoat_tdi.lef``
-   * - Liberty, slow, typical and fast
+   * - Liberty, slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V,
+       -40 C)
      - ``flow/tdi_slice/routed/tdi_slice_<corner>.lib``
      - ``flow/surcoat_tdi/views/surcoat_tdi_<corner>.lib``
    * - Verilog netlist, with scan and clock tree
@@ -169,6 +434,9 @@ are under ``build/``, which is not committed.
    * - scan chains
      - ``scan/tdi_slice/tdi_slice.chains``
      - ``scan/surcoat_tdi/surcoat_tdi.chains``
+   * - manifest
+     - one file in ``views/`` for both levels
+     - the same file
 
 Each Liberty view is written in an OpenROAD session that holds its corner alone,
 and without the driving cell on the clock inputs, so that its arcs carry neither
@@ -176,3 +444,47 @@ another corner's delays nor the clock driver. The SPEF uses the kit's nominal
 extraction rules with the capacitance scaled by 1.12 at the slow corner and 0.88
 at the fast one, as sign-off does. Sign-off extracts its own parasitics and
 writes its own final netlist, under ``build/signoff/<level>/``.
+
+Hand-off constraints
+====================
+
+.. The hand-off SDC of each mode is described in this section.
+
+
+Known limits
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - limit
+     - reason
+   * - The project's own clock report fails at the top. Register skew is 1.375
+       ns on ``clk`` and 0.567 ns on ``tap_tck`` at the slow corner, against
+       the report's own limit of 0.5 ns (run 59). It is listed in
+       ``signoff/pending``.
+     - The gated branches of the realignment SRAMs' pin registers sit about
+       0.5 ns either side of the mean, because the tree builder balances gated
+       branches only coarsely, and a few leaves on long wires come up to 0.85
+       ns late. Sign-off's own rule for port registers is met (0.254 ns in
+       ``func``, 0.847 ns in ``shift``, run 60).
+   * - A clean checkout does not rebuild the top of run 59 exactly. A rebuilt
+       top needs a sign-off run of its own.
+     - The top's detailed route differs between runs from the same inputs
+       (run 62), although its clock tree and global route repeat. The
+       partition of run 55 rebuilds exactly on the same machine.
+   * - The top's DRC runs the kit's main rules only.
+     - The extra rules took 80 minutes on the partition's 2.5 mm2 and would
+       take several hours on the top's 15.3 mm2. The partition passes them.
+   * - The outline is 3.85 to 1 instead of 4 to 1, and the channels are
+       29.76 um.
+     - At 4 to 1 the strip under the partitions overflowed in global routing.
+       The channels are 30 um rounded down to the 0.48 um site grid.
+   * - Equivalence is checked with ``scan_en`` and the partitions' ``scan_in``
+       held at 0.
+     - The RTL ties them. The chain flush through all 24 chains of the final
+       netlists covers the scan paths instead.
+   * - The constraints set no transition limit on clock paths.
+     - Sign-off judges clock-pin slew at the typical corner (105 ps at the top,
+       108 ps in the partition, against 150 ps).
