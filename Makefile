@@ -11,6 +11,7 @@ include murphi/model.mk
 include scripts/xcheck.mk
 include scripts/checks.mk
 include flow/images.mk
+include flow/views.mk
 
 SIGNOFF_THREADS ?= 4
 
