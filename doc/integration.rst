@@ -398,57 +398,66 @@ those registers, and the latch before the partition:
 Hand-off views
 ==============
 
-The hand-off holds these views of ``tdi_slice`` and ``surcoat_tdi``, built by
-the Makefile from a clean checkout. ``make views`` gathers them, with a manifest
-of the files, in ``build/views/``. The table gives the files as the flow writes
-them, under ``build/``, which is not committed.
+``make views`` puts the hand-off views of both levels in ``build/views/tdi_slice/`` and
+``build/views/surcoat_tdi/`` and writes ``build/views/manifest.txt``, which lists each file with
+its size and SHA-256, the commit the views came from (marked ``dirty`` if the checkout had
+changes) and the release run (``VIEWS_RUN``). Only the constraints are written by this step. The
+other files are copies of what the flow wrote for the final layouts.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 42 42
+   :widths: 28 32 40
 
    * - view
-     - ``tdi_slice``
-     - ``surcoat_tdi``
+     - file
+     - written by
    * - GDS
-     - ``flow/tdi_slice/6_final.gds``
-     - ``flow/surcoat_tdi/6_final.gds``, with the partitions' and the SRAMs'
-       GDS merged
+     - ``LEVEL.gds``
+     - the final stage; the top's holds the four partitions
    * - LEF abstract
-     - ``flow/tdi_slice/routed/tdi_slice.lef``
-     - ``flow/surcoat_tdi/views/surcoat_tdi.lef``
-   * - Liberty, slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V,
-       -40 C)
-     - ``flow/tdi_slice/routed/tdi_slice_<corner>.lib``
-     - ``flow/surcoat_tdi/views/surcoat_tdi_<corner>.lib``
+     - ``LEVEL.lef``
+     - the routed views stage
+   * - Liberty, slow, typical and fast
+     - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - the routed views stage, one session a corner
    * - Verilog netlist, with scan and clock tree
-     - ``flow/tdi_slice/6_final.v``
-     - ``flow/surcoat_tdi/6_final.v``, the partitions as instances of
-       ``tdi_slice``
+     - ``LEVEL.v``
+     - the final stage; the top has the partitions as instances of ``tdi_slice``
    * - SPEF, slow and fast
-     - ``flow/tdi_slice/6_final_<corner>.spef``
-     - ``flow/surcoat_tdi/6_final_<corner>.spef``
-   * - SDC of the modes ``func``, ``shift``, ``capture`` and ``mbist``
-     - ``sdc/tdi_slice/<mode>.sdc`` (committed)
-     - ``sdc/surcoat_tdi/<mode>.sdc`` (committed)
+     - ``LEVEL_slow.spef``, ``LEVEL_fast.spef``
+     - the routed views stage, one session a corner, equal to sign-off's extraction
+   * - SDC of ``func``, ``shift``, ``capture`` and ``mbist``
+     - ``LEVEL_MODE.sdc``
+     - ``flow/scripts/handoff_sdc.tcl`` on the final database
    * - scan chains
-     - ``scan/tdi_slice/tdi_slice.chains``
-     - ``scan/surcoat_tdi/surcoat_tdi.chains``
-   * - manifest
-     - one file in ``views/`` for both levels
-     - the same file
-
-Each Liberty view is written in an OpenROAD session that holds its corner alone,
-and without the driving cell on the clock inputs, so that its arcs carry neither
-another corner's delays nor the clock driver. The SPEF uses the kit's nominal
-extraction rules with the capacitance scaled by 1.12 at the slow corner and 0.88
-at the fast one, as sign-off does. Sign-off extracts its own parasitics and
-writes its own final netlist, under ``build/signoff/<level>/``.
+     - ``LEVEL.chains``
+     - the chain file of the level (section Scan chains)
 
 Hand-off constraints
-====================
+--------------------
 
-.. The hand-off SDC of each mode is described in this section.
+The committed constraints in ``sdc/LEVEL/MODE.sdc`` are Tcl. They select the mode through a
+variable, source the sign-off tool's helper, and count every core port budget from the
+register nearest the mean clock arrival, which the helper finds on the layout. The hand-off
+SDC is what OpenROAD's ``write_sdc`` makes of them on the final database, after the final
+parasitics of both corners are read and with the clocks propagated as in the flow. It holds
+the same clocks, uncertainties, derates, case analysis, exceptions, drivers, loads and port
+delays as plain SDC, and it needs neither the helper nor any variable. Each core port delay is
+a number with ``-reference_pin`` naming the register clock pin it counts from, which is a pin
+of the hand-off netlist. The header gives the clock's early and late arrival at that pin at
+both corners, so a budget can also be counted from the clock port, for example against the
+Liberty view, where the pin can't be seen. The reasons for the exceptions are not carried
+over, so the committed constraints remain the place where they are written.
+
+Sign-off reads the top with its partitions as blocks, so the mean is taken over the top's own
+registers, and the hand-off SDC does the same. On the signed-off layouts of runs 55 and 59,
+timing the netlist, the partitions' Liberty views, the SPEF and this SDC gave the top's sign-off
+figures to within 1 ps. Flat timing counts the partitions' registers in the mean as well, so
+its port paths are timed against a register that ``clk`` reached 0.417 ns earlier at the slow
+corner (0.148 ns at the fast one) on those layouts.
+
+``make views-check`` reads every view back and compares this timing with flat timing, and
+``make views-selftest`` shows that it fails on a damaged view.
 
 
 Known limits
