@@ -12,6 +12,7 @@ include scripts/xcheck.mk
 include scripts/checks.mk
 include flow/images.mk
 include flow/views.mk
+include tb/final/final.mk
 
 SIGNOFF_THREADS ?= 4
 
@@ -74,7 +75,8 @@ SIGNOFF_ARGS ?=
 SIGNOFF_STEPS = \
   "signoff run signoff/tdi_slice.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)" \
   "signoff run signoff/surcoat_tdi.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)" \
-  "$(MAKE) --no-print-directory -k checks-tdi_slice checks-surcoat_tdi flat-timing checks-selftest"
+  "$(MAKE) --no-print-directory -k checks-tdi_slice checks-surcoat_tdi flat-timing checks-selftest" \
+  "$(MAKE) --no-print-directory final-mbist final-mbist-selftest"
 
 signoff:
 	$(MAKE) --no-print-directory gds-tdi_slice routed-abstract-tdi_slice gds-surcoat_tdi views-surcoat_tdi
