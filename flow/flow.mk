@@ -190,7 +190,7 @@ $(foreach stem,4_cts 5_1_global_route 5_2_detail_route 5_3_eco 5_4_patch 5_5_fin
   $(eval FLOW_STAGE_INPUTS_surcoat_tdi_$(stem) := $(FLOW_ROUTED_VIEWS)) \
   $(eval FLOW_STAGE_VARS_surcoat_tdi_$(stem) := PARTITION_VIEWS=$(FLOW_ROUTED_ABSTRACT)))
 # The top's clock tree stage sources its own changes to the ring domain's clock
-FLOW_STAGE_INPUTS_surcoat_tdi_4_cts += $(FLOW_DIR)/scripts/surcoat_tdi/test_clock.tcl
+FLOW_STAGE_INPUTS_surcoat_tdi_4_cts += $(FLOW_DIR)/scripts/surcoat_tdi/test_clock.tcl $(FLOW_DIR)/scripts/surcoat_tdi/clock_tree.tcl
 # The top's ECO routes in a second session of its own
 FLOW_STAGE_INPUTS_surcoat_tdi_5_3_eco += $(FLOW_DIR)/scripts/surcoat_tdi/eco_route.tcl
 # and its patch runs each extraction and repair in a session of its own
