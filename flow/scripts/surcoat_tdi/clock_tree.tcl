@@ -147,31 +147,21 @@ set core_high [expr {[$core xMax] / double($::dbu)}]
 set trunk_y [expr {$partition_bottom - 60.0}]
 puts [format "Clock trunks at y %.1f um, SRAMs end at %.1f um, partitions start at %.1f um" $trunk_y $sram_top $partition_bottom]
 
-# Lockup latches, with their tie cells, beside the register that feeds them, on the clock that
-# they share with it. A latch fed from a partition pin stays where it is.
+# Lockup latches sit where their chain leaves for a partition, often far from the gate whose
+# branch clocks them. Each takes the ungated clock of its own region instead, which is the same
+# clock in shift, where the gates are held open, and reaches it at the same mean arrival.
+set clock_net [$block findNet clk]
 foreach inst [$block getInsts] {
-  if {![string match scan_lockup* [$inst getName]] || [$inst findITerm D] eq "NULL"} {
+  set latch_clock [$inst findITerm GATE_N]
+  if {![string match scan_lockup* [$inst getName]] || $latch_clock eq "NULL"} {
     continue
   }
-  set net [[$inst findITerm D] getNet]
-  while {1} {
-    set driver [lindex [lmap term [$net getITerms] {expr {[$term isOutputSignal] ? [$term getInst] : [continue]}}] 0]
-    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-      break
-    }
-    set net [[$driver findITerm A] getNet]
+  set driver [lindex [lmap term [[$latch_clock getNet] getITerms] {expr {[$term isOutputSignal] ? [$term getInst] : [continue]}}] 0]
+  if {$driver ne "" && [string match $::gate_pattern [[$driver getMaster] getName]]} {
+    puts "[$inst getName]: clock taken from [[$latch_clock getNet] getName] to clk"
+    $latch_clock disconnect
+    $latch_clock connect $clock_net
   }
-  if {$driver eq "" || [[$driver getMaster] isBlock]} {
-    continue
-  }
-  set old [location $inst]
-  $inst setLocation {*}[$driver getLocation]
-  foreach term [[[$inst findITerm RESET_B] getNet] getITerms] {
-    if {[$term isOutputSignal]} {
-      [$term getInst] setLocation {*}[$driver getLocation]
-    }
-  }
-  puts [format "%s: moved from %.0f,%.0f um beside %s" [$inst getName] {*}$old [$driver getName]]
 }
 
 # Clock gates at the centre of their registers
@@ -190,7 +180,6 @@ puts "[llength $gates] clock gates placed at the centre of their registers"
 
 # Core clock: root beside the port, the partition trunk to the four clock pins, and a delay line
 # then the top's trunk to eight taps
-set clock_net [$block findNet clk]
 set sinks [load_terms $clock_net]
 set port [lindex [$clock_net getBTerms] 0]
 set port_box [$port getBBox]
