@@ -210,7 +210,8 @@ foreach term $sinks {
 }
 
 # Each region's SRAM clocks and clock gates on its tap, and its ungated registers behind one
-# buffer at their centre
+# buffer at their centre. The test clock mux goes with the registers, since the ring domain's
+# own stage later moves its clk input up that branch to the core registers' mean arrival.
 set free {}
 foreach term $sinks {
   set inst [$term getInst]
@@ -220,7 +221,7 @@ foreach term $sinks {
   }
   lassign [location $inst] x y
   set tap [nearest_tap $top_taps $x]
-  if {$master eq $::env(SRAM) || [string match $::gate_pattern $master] || [$inst getName] eq $::env(TEST_CLOCK_MUX)} {
+  if {$master eq $::env(SRAM) || [string match $::gate_pattern $master]} {
     $term connect $tap
   } else {
     dict lappend free $tap $term
