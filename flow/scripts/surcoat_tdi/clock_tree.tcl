@@ -60,7 +60,8 @@ proc clock_buffer {name master x y input} {
   $inst setLocation [micron $x] [micron $y]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
-  set net [odb::dbNet_create $block $name]
+  # A net named as its driver would read in SPEF as that cell's pins
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm X] connect $net
   return $net
@@ -195,7 +196,7 @@ set partition_feed [clock_run clock_partition_feed [list $port_x $sram_top] [lis
 set partition_taps [clock_trunk clock_partition $core_low $core_high $trunk_y 2 $partition_feed]
 clock_buffer clock_top_line $::node_buffer $port_x [expr {$sram_top + 10}] $root
 set ::top_feed_root [$block findInst clock_top_line]
-set top_feed [clock_run clock_top_feed [list $port_x $sram_top] [list $port_x $trunk_y] [$block findNet clock_top_line]]
+set top_feed [clock_run clock_top_feed [list $port_x $sram_top] [list $port_x $trunk_y] [$block findNet clock_top_line_net]]
 set top_taps [clock_trunk clock_top $core_low $core_high $trunk_y 3 $top_feed]
 
 # Partition clock pins on the nearest tap of their trunk
@@ -267,7 +268,7 @@ foreach name $tck_tap_names {
 }
 set ::test_roots {}
 foreach name $tck_tap_names {
-  set inst [$block findInst $name]
+  set inst [$block findInst [string range $name 0 end-4]]
   if {$inst ne "NULL"} {
     lappend ::test_roots $inst
   }

@@ -51,7 +51,9 @@ set diode_pins [diodes_off]
 repair_design
 diodes_on $diode_pins
 
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+# Pin swaps crashed the repair here (a signal 11 in the global router's callback on the
+# disconnected pin, run 65), so the setup repair goes without them
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -verbose
 
 set diode_pins [diodes_off]
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
