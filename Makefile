@@ -13,6 +13,7 @@ include scripts/checks.mk
 include flow/images.mk
 include flow/views.mk
 include tb/final/final.mk
+include formal/mutants/mutants.mk
 
 SIGNOFF_THREADS ?= 4
 

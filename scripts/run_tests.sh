@@ -10,6 +10,7 @@ steps=(
   "bench-tdi_slice:make --no-print-directory bench-tdi_slice"
   "bench-surcoat_tdi:make --no-print-directory bench-surcoat_tdi"
   "place:make --no-print-directory place-tdi_slice place-surcoat_tdi"
+  "mutant-proofs:make --no-print-directory mutant-proofs"
 )
 after_place=(
   "early-tdi_slice:make --no-print-directory early-tdi_slice"

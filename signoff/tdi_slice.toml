@@ -71,9 +71,9 @@ sdc = ["sdc/tdi_slice/mbist.sdc"]
 [[coverage.exclude]]
 module = "bank_queue"
 text = ["if (ring_push) begin", "write_ptr <= (write_ptr == LAST)", "if (head_from_ring) begin", "read_ptr <= (read_ptr == LAST)", "if (ring_push && !head_from_ring) begin", "end else if (head_from_ring && !ring_push) begin", "always_ff @(posedge entry_clk) begin", "if (read_ptr == 3'(e)) begin"]
-reason = "The ring behind the head register never receives a word. The head leaves in the first cycle of its pair's read parity, a bank gets a new word at most every second cycle, and where a band change gives one pair two beats in a row, the second word reaches the queue as the head leaves or is held back a cycle by the clash refusal."
+reason = "The ring behind the head register never receives a word. The head leaves in the first cycle of its pair's read parity, a bank gets a new word at most every second cycle, and where a band change gives one pair two beats in a row, the second word reaches the queue as the head leaves or is held back a cycle by the clash refusal. The queue lemma of make mutant-proofs proves this one-word bound for every input. In every bench run the write-back assertion of bank_datapath stands behind it, because a word that waited in the ring would be written back 8 cycles after its beat, and every imaging run reads LATENCY back at 7 at most."
 
 [[coverage.exclude]]
 module = "slice_scheduler"
 text = ["end else if (longest[4]) begin"]
-reason = "Every word is written back 6 or 7 cycles after its beat arrives, so the longest distance never reaches 16 and the saturation at 15 is never taken."
+reason = "Every word is written back 6 or 7 cycles after its beat arrives, so the longest distance never reaches 16 and the saturation at 15 is never taken. The queue lemma of make mutant-proofs proves the distance for every input, and the write-back assertion of bank_datapath checks it in every bench run."
