@@ -85,10 +85,13 @@ Clocks and resets
      - may be stopped at any time, also during a march
 
 The three clocks are asynchronous to each other. At the slow corner ``clk``
-reaches the top's registers 4.30 to 5.68 ns after its pin, 4.83 ns on average,
-and the partitions' ``clk`` pins at 2.18 ns. ``ring_clk`` reaches its registers
-at 1.08 ns and ``tap_tck`` at 3.83 ns on average (``make checks-surcoat_tdi`` on
-run 59).
+reaches the top's registers 3.76 to 4.17 ns after its pin, 3.97 ns on average,
+and the partitions' ``clk`` pins at 1.77 to 1.96 ns. ``ring_clk`` reaches its
+registers at 1.08 ns and ``tap_tck`` at 3.89 ns on average. At the fast corner
+the top's registers see ``clk`` at 1.58 to 1.75 ns (``make checks-surcoat_tdi``
+on run 67). Each clock is carried along the strip by a trunk of our own, whose
+taps feed the partitions' clock pins and the regions of the top's logic
+(design specification, section Clock tree).
 
 The resets are active low, asserted asynchronously and released through a
 synchronizer two edges of their own clock after the pin rises. They are
@@ -228,13 +231,13 @@ the ``out_`` bus.
      - ``tap_tck`` pin
 
 The ``clk`` ports are counted from the mean arrival of ``clk`` at the block's
-registers, about 4.8 ns after the pin at the slow corner, and not from the pin.
+registers, about 4.0 ns after the pin at the slow corner, and not from the pin.
 The chip must therefore clock the column ADCs and the serializer near that
 arrival, or time them with the Liberty views, whose arcs are referred to the
-``clk`` pin and carry the insertion delay. In the views of run 59, for example,
-``adc0_data[0]`` has a setup of -2.16 ns and a hold of 2.27 ns at the slow
-corner (1.15 ns hold at the fast corner), and ``out_valid`` changes 5.23 to 6.59
-ns after the ``clk`` edge at the slow corner.
+``clk`` pin and carry the insertion delay. In the views of run 67, for example,
+``adc0_data[0]`` has a setup of -2.48 ns and a hold of 2.56 ns at the slow
+corner (1.17 ns hold at the fast corner), and ``out_valid`` changes 4.71 to 6.02
+ns after the ``clk`` edge at the slow corner, depending on its load.
 
 ``test_mode`` and ``scan_en`` are constants in every mode (0 in ``func`` and
 ``mbist``, 1 in ``shift``, and ``test_mode`` 1 with ``scan_en`` 0 in
