@@ -74,6 +74,13 @@ run   level        stage reached                commit               WNS (ns)   
 60    surcoat_tdi  whole sign-off of run 59     9d959f1              +0.114      0             +0.067      0          611,282
 61    tdi_slice    4_cts, 5_2 again, DEF diff   dc0d42a              as run 55   as run 55     as run 55   0          not kept
 62    surcoat_tdi  4_cts to 5_2 again, diff     ee6eb56              not timed   not timed     not timed   0          not kept
+63    tdi_slice    whole sign-off of run 55     fc2ecc6              +0.393      0             +0.029      0          444,523
+64    both         gatesim, seven start states  fc2ecc6              none        none          none        none       as 55, 59
+65    surcoat_tdi  new tree, stopped, crashed   b8b7bf7              -0.924      -20.022       -0.048      0          not kept
+66    both         MBIST, TAP on final nets     9744c29              none        none          none        none       as 55, 59
+67    surcoat_tdi  final, designed clock tree   e13569c              +0.189      0             +0.105      0          573,467
+68    surcoat_tdi  run 67 again, DEF diff       e13569c              as run 67   as run 67     as run 67   0          573,467
+69    surcoat_tdi  whole sign-off of run 67     after 9b42e36        +0.189      0             +0.083      0          573,467
 ====  ===========  ===========================  ===================  ==========  ============  ==========  =========  ============
 
 From run 23 on, the area column is the standard-cell area of the final level (clock trees,
@@ -126,9 +133,12 @@ Records of the runs that decided something:
 - ``r18_chain_heads_and_clean_signoff.rst``: chain heads near the mean clock arrival, the
   whole sign-off of both levels on the clean rebuild, the chain flush in chain order, and
   which stages rebuild exactly (runs 58 to 62).
+- ``r19_designed_top_clock_tree.rst``: the partition's die-area goal, the top's own clock tree,
+  two identical runs of the top, its sign-off, gate-level runs from random start states, MBIST
+  and the TAP on the final netlists, and the mutant proofs (runs 63 to 69).
 
-The placed pictures in ``images/`` are of runs 5 and 6, and the final ones of runs 55 and 59
-(``make image-final-LEVEL``).
+The placed pictures in ``images/`` are of runs 5 and 6. The final layout and clock pictures
+are of runs 55 and 67 (``make images``).
 
-``signoff.csv`` holds the main figures of the partition's whole sign-off run 58 and of the
-top's run 60, written by ``signoff run --record``.
+``signoff.csv`` holds the main figures of the partition's whole sign-off run 58 (run 63 read
+the same layout within them) and of the top's run 69, written by ``signoff run --record``.
