@@ -7,7 +7,7 @@ four placed copies of the hardened partition ``tdi_slice``. These notes say what
 chip integration must provide and what it receives. The rules and figures they
 rely on are given in *SURCOAT-TDI design specification* and *SURCOAT-TDI ports
 and registers*, and we cite them by section rather than repeat them. Figures
-from the layout are those of the signed-off top of run 59 and partition of run
+from the layout are those of the signed-off top of run 67 and partition of run
 55.
 
 
@@ -17,7 +17,7 @@ Supply
 The block is 7,659.84 x 1,992.06 um. Supply enters at six taps per rail, three
 on the north edge and three on the south, each a 10 x 8 um TopMetal2 pin at the
 end of a channel between two partitions. These pins are the block's only supply
-pins. The table gives the tap centres from the final database of run 59, with
+pins. The table gives the tap centres from the final database of run 67, with
 the origin at the south-west corner of the die.
 
 .. list-table::
@@ -52,11 +52,11 @@ TopMetal2. The two taps of a channel are only 4.88 um apart. Where the chip's
 feed lines to them run side by side for over 50 um and either is wider than 5
 um, they must be spread to 5 um apart (the kit's TM2.bR).
 
-The march is the heavier of the two workloads. The top's sign-off reads 309.4 mW
-for it (run 60), which is 258 mA a rail at 1.2 V, or 43 mA a tap on average,
-and 54 mA a tap at the 1.25 times that the IR-drop limit is counted at. The
-block's own drop is measured from its taps (0.83% on VDD and 0.79% on VSS at the
-top, 0.077% in a partition, runs 58 and 60), so the chip's drop up to the taps
+The march is the heavier of the two workloads. The top's sign-off reads 304.4 mW
+for it (run 69), which is 254 mA a rail at 1.2 V, or 42 mA a tap on average,
+and 53 mA a tap at the 1.25 times that the IR-drop limit is counted at. The
+block's own drop is measured from its taps (0.82% on VDD and 0.74% on VSS at the
+top, 0.077% in a partition, runs 63 and 69), so the chip's drop up to the taps
 adds to it. The IR-drop budget and its split between the levels are in design
 specification, section IR drop.
 
@@ -472,20 +472,17 @@ Known limits
 
    * - limit
      - reason
-   * - The project's own clock report fails at the top. Register skew is 1.375
-       ns on ``clk`` and 0.567 ns on ``tap_tck`` at the slow corner, against
-       the report's own limit of 0.5 ns (run 59). It is listed in
-       ``signoff/pending``.
-     - The gated branches of the realignment SRAMs' pin registers sit about
-       0.5 ns either side of the mean, because the tree builder balances gated
-       branches only coarsely, and a few leaves on long wires come up to 0.85
-       ns late. Sign-off's own rule for port registers is met (0.254 ns in
-       ``func``, 0.847 ns in ``shift``, run 60).
-   * - A clean checkout does not rebuild the top of run 59 exactly. A rebuilt
-       top needs a sign-off run of its own.
-     - The top's detailed route differs between runs from the same inputs
-       (run 62), although its clock tree and global route repeat. The
-       partition of run 55 rebuilds exactly on the same machine.
+   * - A clean checkout has not yet rebuilt the signed-off top. Run 67 was
+       built from the detailed placement of an earlier clean rebuild.
+     - Two runs of the top from the same commit and placement gave identical
+       layouts at every stage (runs 67 and 68), but an earlier pair of runs
+       from different sessions did not (run 62), for a reason not found.
+   * - The flow's own fast-corner parasitics are about 10.7% light.
+     - Its extraction scales each corner from the previous one, while the
+       extractor scales from the nominal values, so the flow repaired hold at
+       the fast corner on lighter wires than sign-off reads. Sign-off extracts
+       its own, and the hand-off SPEF files are the single-corner ones, which
+       equal sign-off's.
    * - The top's DRC runs the kit's main rules only.
      - The extra rules took 80 minutes on the partition's 2.5 mm2 and would
        take several hours on the top's 15.3 mm2. The partition passes them.
