@@ -2,6 +2,8 @@
 # one miter for each mutant, and each proof run once more on a change that must fail it
 
 MUTANT_PROOF_DIR ?= build/mutant_proofs
+# The march lemma took 111 to 170 s alone and over 600 s beside a loaded CI run; a time-out still fails
+MUTANT_PROOF_TIMEOUT ?= 1500
 MUTANT_PROOFS := queue_lemmas march_lemmas queue_entry_bit queue_ring_push queue_count_step \
   latency_bit bank_functional bist_read_enable
 
@@ -12,7 +14,7 @@ mutant-proofs: $(addprefix mutant-proof-,$(MUTANT_PROOFS)) mutant-proofs-self-te
 mutant-proofs-self-test: $(addprefix mutant-self-test-,$(MUTANT_PROOFS))
 
 mutant-proof-%:
-	python3 -B formal/mutants/prove.py $* --out $(MUTANT_PROOF_DIR)
+	python3 -B formal/mutants/prove.py $* --out $(MUTANT_PROOF_DIR) --timeout $(MUTANT_PROOF_TIMEOUT)
 
 mutant-self-test-%:
-	python3 -B formal/mutants/prove.py $* --out $(MUTANT_PROOF_DIR) --self-test
+	python3 -B formal/mutants/prove.py $* --out $(MUTANT_PROOF_DIR) --timeout $(MUTANT_PROOF_TIMEOUT) --self-test
