@@ -217,3 +217,10 @@ reported hold at the fast corner on lighter wires than sign-off reads. Sign-off 
 own, and the single-corner views are right. The fix changes the partition's stage keys, so it
 waits for the next rebuild of both levels. The estimate stages' setup margin, above, is not
 tried. The clean-checkout rebuilds and ``make signoff`` end to end were not run.
+
+**A probe with the stricter antenna deck.** Sign-off's antenna check passes, but it does not
+see a net that only a higher metal joins to its diode. We ran the stricter copy of the kit's
+antenna deck on run 67's GDS, once, as a probe outside the flow (about 28 minutes). It flags two
+places. One lies inside ``u_realign_buffer.u_realign2``'s macro at (4,375.8, 313.4 um), with a
+cumulative ratio of 215.5 against 200. The other lies at (1,465.8, 299.9 um) with 252.5, where
+the database holds only filler cells. We have not explained the second, and it is listed.

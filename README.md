@@ -42,6 +42,7 @@ The top's clock tree is our own (`flow/scripts/surcoat_tdi/clock_tree.tcl`, desi
 - The global route estimate still misses the routed top by about 0.9 ns of setup (run 67: -0.190 against -1.118 ns), from long nets behind weak drivers and from the antenna diodes; the ECO and patch repair it.
 - Top mutant 21 (`u_interp_control.idle` in `output_idle`) has neither a test that kills it nor a proof; the staging-queue bound is checked in the bench only indirectly, through the write-back assertion and the LATENCY reading, and proven by a lemma.
 - The clock report's margins at the top are 0.084 ns on `clk` and 0.063 ns on `tap_tck` at the slow corner after routing.
+- A probe with the stricter copy of the kit's antenna deck on run 67's GDS, which sign-off does not run, flags a cumulative ratio of 252.5 against 200 at (1,465.8, 299.9 um), where the database holds only filler cells, and 215.5 inside one realignment SRAM macro. The first is not explained yet (`runs/r19_designed_top_clock_tree.rst`).
 
 ## Using the repository
 
