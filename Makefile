@@ -23,6 +23,7 @@ help:
 	@echo "make test       the checks that CI runs"
 	@echo "make model      the protocol models (needs rumur)"
 	@echo "make signoff    every level from a clean checkout to GDS, then sign-off"
+	@echo "make release    the same at sign-off's release bars, recording the figures"
 
 lock:
 	signoff lock
@@ -68,22 +69,39 @@ test:
 	bash scripts/run_tests.sh
 
 # Every level to GDS, then sign-off of the partition and the top, and the project's own checks
-# on the final databases. Every step runs whatever the steps before it gave, and the checks run
-# with -k, since after runs 37 to 40 the top's clock report stopped the checks behind it. The
-# target fails when any step failed.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv from this run's figures.
+# on the final databases. The partition's sign-off runs beside the top's flow, which needs only
+# the partition's layout and views, with its output in build/signoff/tdi_slice.log. Every later
+# step runs whatever the steps before it gave, and the checks run with -k, since after runs 37 to
+# 40 the top's clock report stopped the checks behind it. The target fails when any step failed.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from this run's figures; 'make release' applies
+# sign-off's release bars as well.
 SIGNOFF_ARGS ?=
+SIGNOFF_THREADS_tdi_slice ?= 6
+SIGNOFF_THREADS_surcoat_tdi ?= 12
+SIGNOFF_PARTITION = signoff run signoff/tdi_slice.toml -j $(SIGNOFF_THREADS_tdi_slice) $(SIGNOFF_ARGS)
 SIGNOFF_STEPS = \
-  "signoff run signoff/tdi_slice.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)" \
-  "signoff run signoff/surcoat_tdi.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)" \
+  "signoff run signoff/surcoat_tdi.toml -j $(SIGNOFF_THREADS_surcoat_tdi) $(SIGNOFF_ARGS)" \
   "$(MAKE) --no-print-directory -k checks-tdi_slice checks-surcoat_tdi flat-timing checks-selftest" \
   "$(MAKE) --no-print-directory final-mbist final-mbist-selftest"
 
+.PHONY: release
 signoff:
-	$(MAKE) --no-print-directory gds-tdi_slice routed-abstract-tdi_slice gds-surcoat_tdi views-surcoat_tdi
-	status=0; \
+	$(MAKE) --no-print-directory gds-tdi_slice routed-abstract-tdi_slice
+	mkdir -p build/signoff
+	status=0; flow=0; \
+	echo "== $(SIGNOFF_PARTITION) (beside the top's flow)"; \
+	( $(SIGNOFF_PARTITION) > build/signoff/tdi_slice.log 2>&1 ) & partition=$$!; \
+	$(MAKE) --no-print-directory gds-surcoat_tdi views-surcoat_tdi || flow=1; \
+	wait $$partition || { echo "== failed: $(SIGNOFF_PARTITION)"; status=1; }; \
+	cat build/signoff/tdi_slice.log; \
+	if [ $$flow -ne 0 ]; then echo "== failed: the top's flow"; exit 1; fi; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; \
 	  bash -c "$$step" || { echo "== failed: $$step"; status=1; }; \
 	done; \
 	exit $$status
+
+# The release run: the same, from a clean checkout, at sign-off's release bars (nothing may be
+# open), recording its figures in runs/signoff.csv
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS="--release --record"

@@ -34,9 +34,8 @@ VIEWS_FILES += $(1)
 endef
 
 # The views of a level. The netlist comes from the session that writes the final database, and the
-# parasitics from the sessions that write the routed views, one corner each. Those equal sign-off's
-# extraction. The final stage's own fast SPEF doesn't: read_extracted scales each corner from the
-# extracted values, not from the corner before, so its capacitance is 0.786 of nominal, not 0.88.
+# parasitics from the sessions that write the routed views, one corner each, as sign-off extracts
+# one corner a session.
 define views_level
 $(eval $(call views_copy,$(VIEWS_DIR)/$(1)/$(1).gds,$(FLOW_BUILD)/$(1)/6_final.gds,$(FLOW_BUILD)/$(1)/6_final.gds))
 $(eval $(call views_copy,$(VIEWS_DIR)/$(1)/$(1).lef,$(VIEWS_ABSTRACT_$(1))/$(1).lef,$(VIEWS_ABSTRACT_$(1))/$(1).lef))
