@@ -69,39 +69,56 @@ test:
 	bash scripts/run_tests.sh
 
 # Every level to GDS, then sign-off of the partition and the top, and the project's own checks
-# on the final databases. The partition's sign-off runs beside the top's flow, which needs only
-# the partition's layout and views, with its output in build/signoff/tdi_slice.log. Every later
-# step runs whatever the steps before it gave, and the checks run with -k, since after runs 37 to
-# 40 the top's clock report stopped the checks behind it. The target fails when any step failed.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv from this run's figures; 'make release' applies
-# sign-off's release bars as well.
+# on the final databases, the final-netlist MBIST bench and the hand-off views with their check.
+# The partition's sign-off runs beside the top's flow, which needs only the partition's layout
+# and views, with its output in build/signoff/tdi_slice.log. Every later step runs whatever the
+# steps before it gave, and the checks run with -k, since after runs 37 to 40 the top's clock
+# report stopped the checks behind it. The target fails when any step failed.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from this run's figures.
 SIGNOFF_ARGS ?=
+SIGNOFF_RELEASE ?= 0
 SIGNOFF_THREADS_tdi_slice ?= 6
 SIGNOFF_THREADS_surcoat_tdi ?= 12
-SIGNOFF_PARTITION = signoff run signoff/tdi_slice.toml -j $(SIGNOFF_THREADS_tdi_slice) $(SIGNOFF_ARGS)
-SIGNOFF_STEPS = \
-  "signoff run signoff/surcoat_tdi.toml -j $(SIGNOFF_THREADS_surcoat_tdi) $(SIGNOFF_ARGS)" \
+signoff_level = signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS_$(1)) $(SIGNOFF_ARGS)
+
+# A release compares its figures with the record, so the release run of a level follows the run
+# that records them, with its output in build/signoff/LEVEL.release
+signoff_release = signoff run signoff/$(1).toml --release -j $(SIGNOFF_THREADS_$(1)) --out build/signoff/$(1).release
+signoff_partition = $(call signoff_level,tdi_slice)$(if $(filter 1,$(SIGNOFF_RELEASE)), && $(call signoff_release,tdi_slice))
+
+SIGNOFF_CHECKS = \
   "$(MAKE) --no-print-directory -k checks-tdi_slice checks-surcoat_tdi flat-timing checks-selftest" \
-  "$(MAKE) --no-print-directory final-mbist final-mbist-selftest"
+  "$(MAKE) --no-print-directory final-mbist final-mbist-selftest" \
+  "$(MAKE) --no-print-directory views views-check"
 
 .PHONY: release
 signoff:
 	$(MAKE) --no-print-directory gds-tdi_slice routed-abstract-tdi_slice
 	mkdir -p build/signoff
-	status=0; flow=0; \
-	echo "== $(SIGNOFF_PARTITION) (beside the top's flow)"; \
-	( $(SIGNOFF_PARTITION) > build/signoff/tdi_slice.log 2>&1 ) & partition=$$!; \
+	status=0; flow=0; release=0; \
+	echo "== $(signoff_partition) (beside the top's flow)"; \
+	( $(signoff_partition) ) > build/signoff/tdi_slice.log 2>&1 & partition=$$!; \
 	$(MAKE) --no-print-directory gds-surcoat_tdi views-surcoat_tdi || flow=1; \
-	wait $$partition || { echo "== failed: $(SIGNOFF_PARTITION)"; status=1; }; \
+	wait $$partition || { echo "== failed: $(signoff_partition)"; status=1; }; \
 	cat build/signoff/tdi_slice.log; \
 	if [ $$flow -ne 0 ]; then echo "== failed: the top's flow"; exit 1; fi; \
-	for step in $(SIGNOFF_STEPS); do \
+	echo "== $(call signoff_level,surcoat_tdi)"; \
+	$(call signoff_level,surcoat_tdi) || { echo "== failed: $(call signoff_level,surcoat_tdi)"; status=1; }; \
+	if [ "$(SIGNOFF_RELEASE)" = 1 ]; then \
+	  echo "== $(call signoff_release,surcoat_tdi) (beside the checks)"; \
+	  ( $(call signoff_release,surcoat_tdi) ) > build/signoff/surcoat_tdi.release.log 2>&1 & release=$$!; \
+	fi; \
+	for step in $(SIGNOFF_CHECKS); do \
 	  echo "== $$step"; \
 	  bash -c "$$step" || { echo "== failed: $$step"; status=1; }; \
 	done; \
+	if [ $$release -ne 0 ]; then \
+	  wait $$release || { echo "== failed: $(call signoff_release,surcoat_tdi)"; status=1; }; \
+	  cat build/signoff/surcoat_tdi.release.log; \
+	fi; \
 	exit $$status
 
-# The release run: the same, from a clean checkout, at sign-off's release bars (nothing may be
-# open), recording its figures in runs/signoff.csv
+# The release run: the same from a clean checkout, recording the figures in runs/signoff.csv,
+# then sign-off at its release bars, where nothing may be open
 release:
-	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS="--release --record"
+	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS=--record SIGNOFF_RELEASE=1

@@ -42,8 +42,11 @@ FLOW_PARTITION_CHAINS := build/scan/tdi_slice/tdi_slice.chains
 FLOW_STAGE_INPUTS_surcoat_tdi_3_2_scan_stitch := $(FLOW_PARTITION_CHAINS)
 FLOW_STAGE_VARS_surcoat_tdi_3_2_scan_stitch := SCAN_PARTITION_CHAINS=$(FLOW_PARTITION_CHAINS)
 
-# ORFS with a level's configuration, run from the project's root
-flow_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# ORFS with a level's configuration, run from the project's root, and OpenROAD through
+# flow/openroad.sh, which turns address randomization off so that every stage repeats
+OPENROAD_BINARY ?= $(firstword $(wildcard $(FLOW_HOME)/../tools/install/OpenROAD/bin/openroad) $(shell command -v openroad))
+flow_orfs = OPENROAD_BINARY=$(OPENROAD_BINARY) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  OPENROAD_EXE=$(abspath $(FLOW_DIR)/openroad.sh) \
   DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1) NUM_CORES=$(FLOW_THREADS) \
   FLOW_BUILD=$(FLOW_BUILD)/$(1) FLOW_SCRIPTS=$(FLOW_DIR)/scripts VERILOG_FILES="$(FLOW_RTL_$(1))"
 
@@ -73,7 +76,7 @@ FLOW_STAGE_INPUTS_5_3_eco := $(FLOW_DIR)/scripts/corners.tcl $(FLOW_DIR)/scripts
 FLOW_STAGE_INPUTS_6_final := $(FLOW_DIR)/scripts/corners.tcl $(FLOW_DIR)/scripts/extracted.tcl
 
 # What every stage of a level reads besides its own script
-FLOW_SHARED = $(FLOW_DIR)/scripts/load.tcl $(FLOW_DIR)/scripts/ties.tcl
+FLOW_SHARED = $(FLOW_DIR)/scripts/load.tcl $(FLOW_DIR)/scripts/ties.tcl $(FLOW_DIR)/openroad.sh
 FLOW_INPUTS_tdi_slice = $(FLOW_DIR)/tdi_slice/config.mk $(FLOW_SHARED) $(wildcard sdc/tdi_slice/*.sdc)
 FLOW_INPUTS_surcoat_tdi = $(FLOW_DIR)/surcoat_tdi/config.mk $(FLOW_DIR)/surcoat_tdi/layer_rc.tcl $(FLOW_SHARED) \
   $(wildcard sdc/surcoat_tdi/*.sdc) \
