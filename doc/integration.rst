@@ -472,17 +472,18 @@ Known limits
 
    * - limit
      - reason
-   * - A clean checkout has not yet rebuilt the signed-off top. Run 67 was
-       built from the detailed placement of an earlier clean rebuild.
-     - Two runs of the top from the same commit and placement gave identical
-       layouts at every stage (runs 67 and 68), but an earlier pair of runs
-       from different sessions did not (run 62), for a reason not found.
-   * - The flow's own fast-corner parasitics are about 10.7% light.
-     - Its extraction scales each corner from the previous one, while the
-       extractor scales from the nominal values, so the flow repaired hold at
-       the fast corner on lighter wires than sign-off reads. Sign-off extracts
-       its own, and the hand-off SPEF files are the single-corner ones, which
-       equal sign-off's.
+   * - A rebuild is bit-identical only in the same environment.
+     - OpenROAD visits some objects in pointer order. The flow runs it with
+       address randomization off, and two clean checkouts at paths of the
+       same length gave identical databases at every stage. A run from a
+       folder of another path length gave the same cells in another database
+       order, which the router then follows, so its layout can differ while
+       still signing off.
+   * - Top mutant 21 has neither a test nor a proof.
+     - The interpolator's idle flag in ``output_idle`` matters only if a
+       partition delivers one of a round's last groups late, which no run
+       has shown. A proof would need the partitions' drain rate as an
+       assumption.
    * - The top's DRC runs the kit's main rules only.
      - The extra rules took 80 minutes on the partition's 2.5 mm2 and would
        take several hours on the top's 15.3 mm2. The partition passes them.

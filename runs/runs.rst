@@ -81,6 +81,14 @@ run   level        stage reached                commit               WNS (ns)   
 67    surcoat_tdi  final, designed clock tree   e13569c              +0.189      0             +0.105      0          573,467
 68    surcoat_tdi  run 67 again, DEF diff       e13569c              as run 67   as run 67     as run 67   0          573,467
 69    surcoat_tdi  whole sign-off of run 67     after 9b42e36        +0.189      0             +0.083      0          573,467
+70    tdi_slice    final, clean checkout        4b44baa              +0.474      0             +0.027      0          not kept
+71    tdi_slice    run 70 again, side by side   4b44baa              +0.469      0             +0.029      0          not kept
+72    tdi_slice    final, release run           304d296              +0.438      0             +0.029      0          444,523
+73    surcoat_tdi  final, release run           304d296              +0.138      0             +0.108      0          572,365
+74    tdi_slice    sign-off of run 72, release  304d296              +0.393      0             +0.029      0          444,523
+75    surcoat_tdi  sign-off of run 73, release  304d296              +0.138      0             +0.085      0          572,365
+76    both         runs 72, 73 again, compared  304d296              as 72, 73   as 72, 73     as 72, 73   0          as 72, 73
+77    both         sign-off of run 76           304d296              as 74, 75   0             as 74, 75   0          as 72, 73
 ====  ===========  ===========================  ===================  ==========  ============  ==========  =========  ============
 
 From run 23 on, the area column is the standard-cell area of the final level (clock trees,
@@ -91,6 +99,11 @@ layout of run 23 again, with the top's new RTL in its bench; the partition's own
 not change. Run 32 ran sign-off's grid and IR checks, and its equiv and rtl checks with the
 partitions' scan inputs held, on run 30's layout. Run 33 was stopped in its ECO once the second
 session's global route had shown the cost of the diodes (``r15_top_control_copies_and_grid.rst``).
+
+Runs 70 and 71 were clean checkouts of the same commit, built side by side. Their partitions
+differed from the clock tree on, and both were stopped in the top's detailed route once the
+cause was found (``r20_repeatable_stages_and_release.rst``). Run 76 is the second clean
+checkout beside the release run, whose databases equal runs 72 and 73 at every stage.
 
 Runs 7 to 11 used the flow stages committed right after f9f55aa, with a setting comment
 that changed every stage key since, so they rebuild from synthesis. The DRC column of run
@@ -136,9 +149,13 @@ Records of the runs that decided something:
 - ``r19_designed_top_clock_tree.rst``: the partition's die-area goal, the top's own clock tree,
   two identical runs of the top, its sign-off, gate-level runs from random start states, MBIST
   and the TAP on the final netlists, and the mutant proofs (runs 63 to 69).
+- ``r20_repeatable_stages_and_release.rst``: the fast corner's parasitics, why two clean
+  checkouts differed and the fix, the release run from a clean checkout with a second clean
+  rebuild beside it, and top mutant 21 (runs 70 to 77).
 
 The placed pictures in ``images/`` are of runs 5 and 6. The final layout and clock pictures
-are of runs 55 and 67 (``make images``).
+are of the release run's layouts, runs 72 and 73 (``make images``); the partition's equals
+run 55's.
 
-``signoff.csv`` holds the main figures of the partition's whole sign-off run 58 (run 63 read
-the same layout within them) and of the top's run 69, written by ``signoff run --record``.
+``signoff.csv`` holds the main figures of the release run's sign-off of both levels (runs 74
+and 75), written by ``signoff run --record`` ahead of the runs at the release bars.

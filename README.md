@@ -2,54 +2,62 @@
 
 SURCOAT-TDI is the digital time-delay-integration engine of a four-band CMOS satellite imager, in IHP SG13G2 at 105 MHz. It adds the eight TDI stage samples of every ground line into 16-bit sums, delays the leading bands so that all four bands of a line leave together, shifts each band cross-track by its sub-pixel fraction and sends the co-registered lines to the serializer. Four copies of the hardened partition `tdi_slice` (four 1024x64 SRAMs each) sit under the top `surcoat_tdi` (three more SRAMs, the row sequencer, realignment, interpolation, output, the configuration ring node and the TAP).
 
-![surcoat_tdi after routing, run 67: the four partitions along the north edge, the three realignment SRAMs and the top's logic in the strip below](runs/images/surcoat_tdi_final.png)
+![surcoat_tdi after routing, run 73: the four partitions along the north edge, the three realignment SRAMs and the top's logic in the strip below](runs/images/surcoat_tdi_final.png)
 
-Both levels are signed off. `signoff run signoff/tdi_slice.toml` ends in `SIGNOFF PASS tdi_slice: 30 passed` on the partition of run 55, built from a clean checkout of commit 9b6d998, with the die-area goal of RTL freeze met (run 63, commit fc2ecc6). `signoff run signoff/surcoat_tdi.toml` ends in `SIGNOFF PASS surcoat_tdi: 30 passed` on the top of run 67, which ran the top's own clock tree and every later stage of commit e13569c from the clean rebuild's detailed placement (run 69). Setup and hold are met in every mode at every corner, and so are port-register skew, every slew, load and fanout limit, IR, DRC, LVS, equivalence, the testbench on RTL and gate-level simulation of both netlists. The project's own checks pass at both levels: clock skew at both corners, TopMetal2 spacing, the chain flush through every chain, flat timing across the hierarchy, and MBIST and the TAP simulated on the final netlists with no RTL (`make final-mbist`). Nothing is left in `signoff/pending`. Two runs of the top from the same commit gave identical layouts at every stage (runs 67 and 68). What is still open: `make signoff` has not been run end to end from a clean checkout since these changes, so the two clean rebuilds that sign off are not yet shown; top mutant 21 has neither a test nor a proof; the flow's own fast-corner parasitics are 10.7% light (see Known weaknesses). `runs/signoff.csv` holds the figures of runs 58 and 69, written by `signoff run --record`.
+This is release 1.0. Its figures come from one run of `make release` on a clean checkout of commit 304d296 with `build/` empty (runs 72 to 75, 3 h 48 min wall time), and since that commit only records have changed: `runs/signoff.csv` as that run wrote it, this README, `doc/` and `runs/`. Both levels end in `SIGNOFF PASS` and pass sign-off's release bars, where nothing may be open:
+
+- `SIGNOFF PASS tdi_slice: 30 passed` at the release bars, after `SIGNOFF PASS tdi_slice: 29 passed` in the run that recorded the figures;
+- `SIGNOFF PASS surcoat_tdi: 31 passed` at the release bars, after `SIGNOFF PASS surcoat_tdi: 30 passed` in the run that recorded the figures.
+
+The release bars add the comparison of every figure with the record. At this size they leave out the kit's extra DRC rules, which the partition's recorded run passed.
+
+Setup and hold are met in every mode at every corner, and so are port-register skew, every slew, load and fanout limit, IR, DRC, LVS, equivalence, the testbench on RTL and gate-level simulation of both netlists. The project's own checks pass at both levels: clock skew at both corners, TopMetal2 spacing, the chain flush through every chain, flat timing across the hierarchy, MBIST and the TAP simulated on the final netlists with no RTL, and the hand-off views with their timing check. Nothing is left in `signoff/pending`. A second clean checkout of the same commit, built beside it, gave identical databases at every stage of both levels and also ends in `SIGNOFF PASS` at both levels (runs 76 and 77). `runs/signoff.csv` holds the release run's figures, written by `signoff run --record`. Still open: top mutant 21 has neither a test nor a proof, and the staging-queue bound is seen in the bench only indirectly (see Known weaknesses).
 
 The RTL is frozen at commit 09c5f53. Later RTL changes need a reason from a report, a review or a failing test, named in the commit message. One has been made since: commit 9a951bc gives each interpolator its own copy of the interpolator control, for the setup misses of run 29.
 
 ## Targets and results
 
-Figures name the run of `runs/runs.rst` that made them. Run 55 is the partition's flow from a clean checkout of commit 9b6d998, and run 67 the top's, from the detailed placement of the clean rebuild (run 57, commit 9f59dc7) through the clock tree, routing, ECO, patch, last ECO and final stages at commit e13569c (`make gds-surcoat_tdi`); run 63 is `signoff run signoff/tdi_slice.toml` on run 55's layout at commit fc2ecc6, and run 69 the same for the top on run 67's layout; runs 5 and 6 are the placed levels at commit 8097bd5. Bench, coverage and mutant figures are from runs 63 and 69. Timing is on extracted wires at the slow corner (1.08 V, 125 C) for setup and at both corners for hold, with propagated clocks, 5% derates and the specification's uncertainty.
+Figures name the run of `runs/runs.rst` that made them. Runs 72 to 75 are the release run, `make release` on a clean checkout of commit 304d296: run 72 the partition's flow, run 73 the top's, run 74 the partition's sign-off (recorded, then at the release bars) and run 75 the top's, with the project's own checks, the final-netlist MBIST bench and the hand-off views after them. Runs 5 and 6 are the placed levels at commit 8097bd5. Timing is on extracted wires at the slow corner (1.08 V, 125 C) for setup and at both corners for hold, with propagated clocks, 5% derates and the specification's uncertainty.
 
 | target (specification) | measured | from |
 |---|---|---|
-| `clk` 105 MHz (9.523 ns), modes func, capture, mbist | tdi_slice: sign-off's slack check passes in every mode at every corner (84 of 84 items), worst setup slack +0.393 ns; surcoat_tdi: the same (84 of 84), worst setup slack +0.189 ns, and +0.189 ns across the hierarchy (`make flat-timing`) | runs 55, 63, 67, 69 |
+| `clk` 105 MHz (9.523 ns), modes func, capture, mbist | tdi_slice: sign-off's slack check passes in every mode at every corner (84 of 84 items), worst setup slack +0.393 ns; surcoat_tdi: the same (84 of 84), worst setup slack +0.138 ns, and +0.138 ns across the hierarchy (`make flat-timing`) | runs 72 to 75 |
 | placed timing at the slow corner within about 5% of the period (ideal clocks) | tdi_slice +0.272 ns in func, capture and mbist, +16.43 ns in shift; surcoat_tdi +0.035 ns and +13.19 ns (`runs/r03_placed_timing.rst`) | runs 5, 6 |
-| scan shift at 25 MHz (40 ns) | setup slack +12.54 ns at the top's sign-off (+15.67 ns in the partition) and +12.54 ns across the hierarchy (flat timing); hold in shift met at every corner (+0.083 ns at the top's fast corner) | runs 63, 69, `make flat-timing` |
-| hold at slow and fast, 50 ps uncertainty | tdi_slice +0.029 ns at the fast corner, met in every mode; surcoat_tdi met in every mode at every corner, +0.083 ns at the fast corner, and +0.038 ns across the hierarchy | runs 63, 69 |
-| clock trees: port registers within 0.5 ns of the mean arrival (1.2 ns in shift), clock-pin slew 150 ps | sign-off's clocks check passes at both levels; top port registers at most 0.165 ns from the mean in func, capture and mbist and 0.259 ns in shift, clock-pin slew 76 ps; partition 0.217 ns and 108 ps. The project's clock report reads register skew of 0.416 ns on `clk`, 0.437 ns on `tap_tck` and 0.038 ns on `ring_clk` at the top at the slow corner (0.173, 0.181 and 0.019 ns at the fast one) against its own 0.5 ns limit, and 0.433 ns in the partition | runs 63, 67, 69 |
-| one line of all bands per 2,560 cycles | 2,166 cycles (`FIGURE line_cycles`, workload run) | runs 63, 69 |
-| every word back in its bank within 7 cycles | 7 cycles longest (LATENCY register after the workload), and the RTL assertion held in every run | runs 63, 69 |
-| partition utilization 56% | 56.0% after detailed placement, 60.0% final with the clock tree, hold and repair cells (standard cells and macros over the core) | runs 5, 55 |
-| partition outline | die 1,882.56 x 1,353.24 um, core 1,869.12 x 1,338.12 um (2.50 mm2) | run 55 |
-| top outline about 4:1, channels of 30 um at most | die 7,659.84 x 1,992.06 um (3.85:1, see `runs/r11_top_route.rst`), channels 29.76 um; utilization 77.2% | run 67 |
-| about 17,000 cells a partition, 13,500 at the top, 30,500 unique, 81,500 placed | 16,171 a partition and 24,698 at the top after routing (clock trees, scan, hold and repair cells in; antenna diodes and fill out), 40,869 unique, 89,382 placed (design specification, section Cell counts) | runs 55, 67 |
-| staging-queue depth, planned 4, 2 to 8 accepted | 4, the depth nearest 17,000 cells a partition: 16,171 after routing, where depth 8 would add about 2,900 cells and depth 2 take about 1,200 away; no queue ever holds more than one word, proven for every input (`make mutant-proofs`) | runs 1, 55 |
-| 24 scan chains within 2%, lockup latches at clock-tree changes | 24 chains of 836 or 837 scan registers (0.12%), 25 lockup latches; each chain's first register within 0.3 ns of the mean clock arrival; the chain flush passes on the final netlists, at the outputs and at every listed register in chain order (6 chains, 4,355 bits and 3,961 registers in the partition; 24 chains, 21,637 bits and 20,075 registers through the top) | runs 55, 67, `make checks-LEVEL` |
-| MBIST March C- over 19 macros, 1 to 1,023 passes, through the TAP | on the final netlists of both levels with no RTL, driven only at the ports: two passes over all 19 macros with every fail flag and first failing address read back through the TAP, six injected stuck cells reported at their macros and addresses, a start with 0 passes and one during imaging refused, 1,023 passes accepted (`make final-mbist`; two passes take 20,486 cycles, 195 us at 105 MHz); also in RTL and in sign-off's gate-level runs (24 of 24 at both levels) | runs 66, 67, 63, 69 |
-| mutants caught, 85% of 30 and 70% of 20 in control | tdi_slice 28 of 30 (93%) and 18 of 20 (90%); surcoat_tdi 27 of 30 (90%) and 20 of 20 (100%); six of the seven survivors are proven to change no output (`make mutant-proofs`), top 21 is open | runs 63, 69 |
-| coverage, 90% of lines and branches | tdi_slice 100% and 100%, surcoat_tdi 100% and 99.8%, with the exclusions and reasons in `signoff/*.toml` | runs 63, 69 |
-| static IR drop under 2% per rail at 1.25 times the heavier workload (1.2% at the top and 0.4% in the partition at 1.0 times) | MBIST is the heavier workload (`runs/r10_power_workload.rst`); the partition drops up to 0.077% at 64.69 mW, and the top 0.82% on VDD and 0.74% on VSS at 304 mW, each partition counted with its own run's power, fed at its six taps a rail (`runs/r15_top_control_copies_and_grid.rst`) | runs 63, 69 |
-| routing, DRC, LVS, GDS, hand-off views | tdi_slice: every sign-off check passes, DRC (with the extra rules) and LVS among them; surcoat_tdi: every sign-off check passes, routing, grid, macros, parasitics, antenna, LVS and DRC among them (the kit's main rules; the extra rules are left out, as at a release of this size); the hand-off views of both levels with their manifest (`make views`, `doc/integration.rst`) | runs 63, 69 |
+| scan shift at 25 MHz (40 ns) | setup slack +12.71 ns at the top's sign-off (+15.67 ns in the partition); hold in shift met at every corner (+0.085 ns at the top's fast corner) | runs 74, 75 |
+| hold at slow and fast, 50 ps uncertainty | tdi_slice +0.029 ns at the fast corner, met in every mode; surcoat_tdi met in every mode at every corner, +0.085 ns at the fast corner, and +0.038 ns across the hierarchy | runs 74, 75 |
+| clock trees: port registers within 0.5 ns of the mean arrival (1.2 ns in shift), clock-pin slew 150 ps | sign-off's clocks check passes at both levels; top port registers at most 0.171 ns from the mean in func, capture and mbist and 0.271 ns in shift, clock-pin slew 77 ps; partition 0.217 ns and 108 ps. The project's clock report reads register skew of 0.377 ns on `clk`, 0.406 ns on `tap_tck` and 0.038 ns on `ring_clk` at the top at the slow corner (0.163, 0.173 and 0.019 ns at the fast one) against its own 0.5 ns limit, and 0.433 ns in the partition | runs 74, 75 |
+| one line of all bands per 2,560 cycles | 2,166 cycles (`FIGURE line_cycles`, workload run) | runs 74, 75 |
+| every word back in its bank within 7 cycles | 7 cycles longest (LATENCY register after the workload), and the RTL assertion held in every run | runs 74, 75 |
+| partition utilization 56% | 56.0% after detailed placement, 60.0% final with the clock tree, hold and repair cells (standard cells and macros over the core) | runs 72, 74 |
+| partition outline | die 1,882.56 x 1,353.24 um, core 1,869.12 x 1,338.12 um (2.50 mm2), within the die-area goal of 2,548,000 um2 | runs 72, 74 |
+| top outline about 4:1, channels of 30 um at most | die 7,659.84 x 1,992.06 um (3.85:1, see `runs/r11_top_route.rst`), channels 29.76 um; utilization 77.1% | runs 73, 75 |
+| about 17,000 cells a partition, 13,500 at the top, 30,500 unique, 81,500 placed | 16,171 a partition and 24,645 at the top after routing (clock trees, scan, hold and repair cells in; antenna diodes and fill out), 40,816 unique, 89,329 placed (design specification, section Cell counts) | runs 72, 73 |
+| staging-queue depth, planned 4, 2 to 8 accepted | 4, the depth nearest 17,000 cells a partition: 16,171 after routing, where depth 8 would add about 2,900 cells and depth 2 take about 1,200 away; no queue ever holds more than one word, proven for every input (`make mutant-proofs`) | runs 1, 72 |
+| 24 scan chains within 2%, lockup latches at clock-tree changes | 24 chains of 836 or 837 scan registers (0.12%), 25 lockup latches; each chain's first register within 0.3 ns of the mean clock arrival; the chain flush passes on the final netlists, at the outputs and at every listed register in chain order (6 chains, 4,355 bits and 3,961 registers in the partition; 24 chains, 21,637 bits and 20,075 registers through the top) | runs 72, 73, `make checks-LEVEL` |
+| MBIST March C- over 19 macros, 1 to 1,023 passes, through the TAP | on the final netlists of both levels with no RTL, driven only at the ports: two passes over all 19 macros with every fail flag and first failing address read back through the TAP, six injected stuck cells reported at their macros and addresses, a start with 0 passes and one during imaging refused, 1,023 passes accepted (`make final-mbist`, 832 checks, 20,559 cycles from the request to done; two passes take 20,486 cycles, 195 us at 105 MHz); also in RTL and in sign-off's gate-level runs (24 of 24 at both levels) | runs 74, 75 |
+| mutants caught, 85% of 30 and 70% of 20 in control | tdi_slice 28 of 30 (93%) and 18 of 20 (90%); surcoat_tdi 27 of 30 (90%) and 20 of 20 (100%); six of the seven survivors are proven to change no output (`make mutant-proofs`), top 21 is open | runs 74, 75 |
+| coverage, 90% of lines and branches | tdi_slice 100% and 100%, surcoat_tdi 100% and 99.8%, with the exclusions and reasons in `signoff/*.toml` | runs 74, 75 |
+| static IR drop under 2% per rail at 1.25 times the heavier workload (1.2% at the top and 0.4% in the partition at 1.0 times) | MBIST is the heavier workload (`runs/r10_power_workload.rst`); the partition drops up to 0.077% at 64.69 mW, and the top 0.82% on VDD and 0.74% on VSS at 304 mW, each partition counted with its own run's power, fed at its six taps a rail (`runs/r15_top_control_copies_and_grid.rst`) | runs 74, 75 |
+| routing, DRC, LVS, GDS, hand-off views | tdi_slice: every sign-off check passes, DRC (with the extra rules in the recorded run) and LVS among them; surcoat_tdi: every sign-off check passes, routing, grid, macros, parasitics, antenna, LVS and DRC among them (the kit's main rules; the extra rules are left out, as at a release of this size); the hand-off views of both levels with their manifest and timing check (`make views`, `make views-check`, `doc/integration.rst`) | runs 74, 75 |
 
-The top's clock tree is our own (`flow/scripts/surcoat_tdi/clock_tree.tcl`, design specification, section Clock tree). The builder's tree over the whole 7.6 mm strip had left the top's registers spread over 1.375 ns. Now each clock has a trunk along the strip whose halves are mirror images, with taps under the partitions' clock pins and over eight regions of the top's logic. The builder works only below the taps and the clock gates, and every gated and ungated branch is delayed at its root to the latest branch's mean arrival. The top's registers then arrive within 0.42 ns of each other, the shift port-register figure fell from 0.847 to 0.259 ns, and hold repair needed 1,626 fewer delay cells (`runs/r19_designed_top_clock_tree.rst`). The top's last two stages repair its extracted routed level and route only the nets they touch: the patch (`5_4_patch`, three rounds, which also gives a scan chain a new first register where the stitched one is clocked too far from the mean) and the last ECO (`5_5_final_eco`).
+The top's clock tree is our own (`flow/scripts/surcoat_tdi/clock_tree.tcl`, design specification, section Clock tree). The builder's tree over the whole 7.6 mm strip had left the top's registers spread over 1.375 ns. Now each clock has a trunk along the strip whose halves are mirror images, with taps under the partitions' clock pins and over eight regions of the top's logic. The builder works only below the taps and the clock gates, and every gated and ungated branch is delayed at its root to the latest branch's mean arrival. On run 67 the top's registers arrived within 0.42 ns of each other, the shift port-register figure fell from 0.847 to 0.259 ns, and hold repair needed 1,626 fewer delay cells (`runs/r19_designed_top_clock_tree.rst`). The top's last two stages repair its extracted routed level and route only the nets they touch: the patch (`5_4_patch`, three rounds, which also gives a scan chain a new first register where the stitched one is clocked too far from the mean) and the last ECO (`5_5_final_eco`).
 
 ## Known weaknesses
 
-- `make signoff` has not been run end to end from a clean checkout on the current commit, so the two clean rebuilds of the top that both end in `SIGNOFF PASS` are still to be shown. Runs 67 and 68 start from run 57's detailed placement. They repeat exactly, stage by stage, but run 62 did not repeat run 57 across sessions, and the cause was not found.
-- The flow's fast-corner parasitics (`*_fast.spef` of the ECO, patch, last ECO and final stages) carry 0.786 of the nominal capacitance instead of 0.88, because `read_extracted` scales each corner from the previous one while `adjust_rc` scales from the nominal extraction. Hold repair at the fast corner therefore ran on lighter wires than sign-off reads. Sign-off extracts its own and the single-corner views are right. The fix changes the partition's stage keys, so it waits for the next rebuild of both levels.
-- The global route estimate still misses the routed top by about 0.9 ns of setup (run 67: -0.190 against -1.118 ns), from long nets behind weak drivers and from the antenna diodes; the ECO and patch repair it.
-- Top mutant 21 (`u_interp_control.idle` in `output_idle`) has neither a test that kills it nor a proof; the staging-queue bound is checked in the bench only indirectly, through the write-back assertion and the LATENCY reading, and proven by a lemma.
-- The clock report's margins at the top are 0.084 ns on `clk` and 0.063 ns on `tap_tck` at the slow corner after routing.
-- A probe with the stricter copy of the kit's antenna deck on run 67's GDS, which sign-off does not run, flags a cumulative ratio of 252.5 against 200 at (1,465.8, 299.9 um), where the database holds only filler cells, and 215.5 inside one realignment SRAM macro. The first is not explained yet (`runs/r19_designed_top_clock_tree.rst`).
+- Stages repeat exactly only in the same environment. OpenROAD visits some objects in pointer order, so the flow runs it with address randomization off and with the variables that vary between calls left out (`flow/openroad.sh`). Two clean checkouts in folders of the same path length then gave identical databases at every stage (runs 72, 73 and 76), but runs made from other folders gave the partition's clock-tree stage in another database order, which the router then follows (`runs/r20_repeatable_stages_and_release.rst`). Sign-off passes either way; a rebuild elsewhere is not promised to be bit-identical.
+- The global route estimate still misses the routed top by about 0.9 ns of setup (run 73: -0.190 against -1.118 ns), from long nets behind weak drivers and from the antenna diodes; the ECO and the patch repair it, and the patch's rounds now move setup by at most 0.009 ns once routed.
+- Top mutant 21 (`u_interp_control.idle` in `output_idle`) has neither a test that kills it nor a proof. It shows only if a partition delivers one of a round's last groups late, which no run has shown, and a proof would need the partitions' drain rate, which the specification does not state (`runs/r20_repeatable_stages_and_release.rst`). The staging-queue bound is checked in the bench only indirectly, through the write-back assertion and the LATENCY reading, and proven by a lemma.
+- The clock report's margins at the top are 0.123 ns on `clk` and 0.094 ns on `tap_tck` at the slow corner after routing.
+- A probe with the stricter copy of the kit's antenna deck, which sign-off does not run, flagged two gates inside SRAM macros on run 67's GDS: a cumulative ratio of 252.5 against 200 at (1,465.8, 299.9 um) in the partition's own coordinates, inside `u_sram3`, and 215.5 inside one realignment SRAM at the top. The partition of the release is identical to run 67's partition (run 55). The release's top was not probed.
+- The final-netlist MBIST bench is zero-delay and 2-state, with cell functions from Liberty, and the full 1,023 passes were not simulated.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
 | `make test` | the checks that CI runs (`.ci/run` calls it): sign-off's lock, design, bench, coverage and mutant checks at both levels, the mutant proofs, placement of both levels, sign-off's early constraint checks on the placed levels, the floorplan check, the four-state X check, the final-netlist MBIST bench on the synthesized netlists, and the self-tests of the chain flush and the TopMetal2 check |
-| `make signoff` | every level from a clean checkout to GDS and the top's views, then `signoff run` on `tdi_slice` and `surcoat_tdi`, then the project's own checks of the final layouts and the final-netlist MBIST bench; every step runs whatever the one before gave |
+| `make signoff` | every level from a clean checkout to GDS and the top's views, `signoff run` on `tdi_slice` beside the top's flow and then on `surcoat_tdi`, then the project's own checks of the final layouts, the final-netlist MBIST bench and the hand-off views with their check; every step runs whatever the one before gave |
+| `make release` | the same, with sign-off's figures recorded in `runs/signoff.csv` and each level then signed off again at the release bars (`build/signoff/LEVEL.release`) |
 | `make place-LEVEL`, `make cts-LEVEL`, `make route-LEVEL`, `make eco-LEVEL`, `make patch-surcoat_tdi`, `make final-eco-surcoat_tdi`, `make gds-LEVEL` | synthesis and the flow's stages, the top's last two repairing its extracted routed level; each stage saves its database under `build/flow/LEVEL/` and reruns only when its inputs' content changes |
 | `make abstract-tdi_slice`, `make routed-abstract-tdi_slice`, `make views-surcoat_tdi` | LEF and Liberty views at the slow, typical and fast corners, one corner per session |
 | `make timing-LEVEL`, `make image-LEVEL`, `make congestion-LEVEL` | placed timing in every mode at the slow corner, the layout picture, a trial global route |
@@ -63,7 +71,7 @@ The top's clock tree is our own (`flow/scripts/surcoat_tdi/clock_tree.tcl`, desi
 
 `build/` may be a link to a cache folder; nothing in it is committed.
 
-Tools the project needs: the `signoff` command (the project's sign-off: only `SIGNOFF PASS` is signed off), OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), OpenSTA, Verilator 5.046 or later, Icarus Verilog 12.0 or later, SBY with Yosys-ABC and Z3 for the mutant proofs, Python 3 with KLayout's module, the IHP SG13G2 kit under `$PDK_ROOT`, and `rumur` (Debian package) for `make model`. `.ci/run` checks each tool that CI uses and installs what Debian serves.
+Tools the project needs: the `signoff` command (the project's sign-off: only `SIGNOFF PASS` is signed off), OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), OpenSTA, Verilator 5.046 or later, Icarus Verilog 12.0 or later, SBY with Yosys-ABC and Z3 for the mutant proofs, Python 3 with KLayout's module, `setarch` (util-linux), the IHP SG13G2 kit under `$PDK_ROOT`, and `rumur` (Debian package) for `make model`. `.ci/run` checks each tool that CI uses and installs what Debian serves.
 
 Sign-off does not trace scan chains, time across the hierarchy, or check TopMetal2 spacing between wide lines, so the project's own checks cover those; each is seen to fail on a damaged input (`make checks-selftest`). Sign-off's equivalence checks compare the top with `scan_en` and the partitions' `scan_in` pins held at 0, as the RTL ties them; the chain flush through all 24 chains of the final netlists, which checks every chain at its output and every listed register in chain order, covers the scan paths that this leaves out. The SDC sets no clock-path transition limit, so no clock-slew check of our own is run; sign-off judges clock slew at the typical corner.
 
