@@ -5,10 +5,14 @@ read_stage_corners 3_3_detail_place
 # Inverters on the clock are copied to their registers, so that the builder sees no inverted branch
 repair_clock_inverters
 
-# Leaf clusters and buffer spacing keep every clock net within IHP's fanout of 8
+# Leaf clusters and buffer spacing keep every clock net within IHP's fanout of 8. The builder's
+# own choice is a buf_16 everywhere, so the branches get buf_8 and the leaves buf_4, and no dummy
+# loads are hung on the tree to balance it.
 clock_tree_synthesis -sink_clustering_enable \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
+  -buf_list $::env(CLOCK_BUFFERS) -root_buf $::env(CLOCK_BRANCH_BUFFER) -tree_buf $::env(CLOCK_BRANCH_BUFFER) \
+  -sink_clustering_buffer $::env(CLOCK_LEAF_BUFFER) -dont_use_dummy_load \
   -repair_clock_nets
 
 # The builder balances the SRAMs with the clock gates on one macro tree and pads them with delay
@@ -95,6 +99,19 @@ foreach sram_net [lsort -unique $sram_nets] {
   set names [lsort -unique [lmap pin $clock_pins {[$pin getInst] getName}]]
   puts "[join $names {, }]: clock pins moved from $old_name to [$net getName], $removed buffers removed"
 }
+
+# Leaf buffers sized to their registers, then each tree's leaves and each gate's branch aligned
+source $::env(FLOW_SCRIPTS)/clock_sizing.tcl
+source $::env(FLOW_SCRIPTS)/clock_balance.tcl
+estimate_parasitics -placement
+size_clock_buffers clkbuf_*
+set branch_roots [balance_leaves clkbuf_* $::env(CLOCK_LEAF_TOLERANCE)]
+foreach inst [$block getInsts] {
+  if {[string match $::gate_pattern [[$inst getMaster] getName]]} {
+    lappend branch_roots $inst
+  }
+}
+balance clock_branch $branch_roots
 
 set_placement_padding -global -left 1 -right 1
 detailed_placement

@@ -82,7 +82,14 @@ export UPPER_LAYER_ADJUSTMENT = 0.10
 
 # Clock tree. Leaf clusters of 8 keep to IHP's fanout limit, and the buffer distance sets the trunk.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 300
+# Branches of buf_8 and leaves of buf_4 from the builder, then each leaf sized to its registers
+# at 16 fF of load per unit of drive, and the leaves of each tree aligned within 0.1 ns
+export CLOCK_BUFFERS = sg13g2_buf_4 sg13g2_buf_8
+export CLOCK_BRANCH_BUFFER = sg13g2_buf_8
+export CLOCK_LEAF_BUFFER = sg13g2_buf_4
+export CLOCK_LEAF_LOAD = 16
+export CLOCK_LEAF_TOLERANCE = 0.1
 
 # The ring domain in test mode (flow/scripts/surcoat_tdi/test_clock.tcl): the test clock mux's
 # clk input is moved up the core tree to the core registers' mean arrival, and each ring input

@@ -9,14 +9,13 @@
 # start of the top's trunk, allowing for the partition's own insertion delay from its views.
 
 set block [ord::get_db_block]
-set ::dbu [$block getDbUnitsPerMicron]
+source $::env(FLOW_SCRIPTS)/clock_balance.tcl
+source $::env(FLOW_SCRIPTS)/clock_sizing.tcl
 
 # Trunk cells and spacing: a buf_8 every 400 um keeps the trunk's slew near that of the leaves
 set ::trunk_buffer sg13g2_buf_8
 set ::node_buffer sg13g2_buf_16
-set ::pad_buffer sg13g2_buf_2
 set ::segment 400.0
-set ::gate_pattern sg13g2_*lgcp*
 
 proc micron {value} {
   return [expr {round($value * $::dbu)}]
@@ -37,19 +36,6 @@ proc centroid {insts} {
   }
   set count [llength $insts]
   return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-}
-
-proc output_term {inst} {
-  foreach term [$inst getITerms] {
-    if {[$term isOutputSignal]} {
-      return $term
-    }
-  }
-  return NULL
-}
-
-proc load_terms {net} {
-  return [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
 }
 
 # A buffer at a point, driven by a net, with a new clock net on its output
@@ -292,104 +278,23 @@ clock_tree_synthesis -clk_nets [join $build_nets " "] \
   -sink_clustering_enable \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
+  -buf_list $::env(CLOCK_BUFFERS) -root_buf $::env(CLOCK_BRANCH_BUFFER) -tree_buf $::env(CLOCK_BRANCH_BUFFER) \
+  -sink_clustering_buffer $::env(CLOCK_LEAF_BUFFER) -dont_use_dummy_load \
   -repair_clock_nets
 
-# Branch balance at the slow corner with placement parasitics. Each early branch gets one more
-# buffer ahead of its root per round, until its registers' mean arrival is within one pad step
+# The builder's leaves sized to their registers and aligned within each tree, ahead of the
+# balance of the branches
+estimate_parasitics -placement
+size_clock_buffers clkbuf_*
+balance_leaves clkbuf_* $::env(CLOCK_LEAF_TOLERANCE)
+
+# Branch balance at the slow corner with placement parasitics. Each early branch gets more
+# buffers ahead of its root each round, until its registers' mean arrival is within one pad step
 # of the latest branch.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-proc input_term {inst} {
-  foreach name {A CLK} {
-    set term [$inst findITerm $name]
-    if {$term ne "NULL"} {
-      return $term
-    }
-  }
-  error "[$inst getName] has no clock input"
-}
-
-# Clock pins of the registers below a cell, through buffers and clock gates
-proc branch_sinks {inst} {
-  set pins {}
-  set nets [list [[output_term $inst] getNet]]
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    foreach term [load_terms $net] {
-      set load [$term getInst]
-      set master [[$load getMaster] getName]
-      if {[regexp {^sg13g2_(buf|inv|dlygate)} $master] || [string match $::gate_pattern $master]} {
-        # the builder's dummy loads have no output net
-        set output [output_term $load]
-        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-          lappend nets [$output getNet]
-        }
-      } elseif {![[$load getMaster] isBlock]} {
-        lappend pins [get_pins [$load getName]/[[$term getMTerm] getName]]
-      }
-    }
-  }
-  return $pins
-}
-
-proc mean_arrival {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
-
-proc pad_before {inst name} {
-  lassign [$inst getLocation] x y
-  set term [input_term $inst]
-  insert_buffer -buffer_cell $::pad_buffer -load_pins [get_pins [$inst getName]/[[$term getMTerm] getName]] \
-    -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]] \
-    -buffer_name $name -net_name ${name}_net
-}
-
-proc balance {label roots} {
-  set sinks {}
-  foreach root $roots {
-    dict set sinks $root [branch_sinks $root]
-  }
-  set step $::pad_step
-  for {set round 1} {$round <= $::pad_rounds} {incr round} {
-    estimate_parasitics -placement
-    set means {}
-    foreach root $roots {
-      dict set means $root [mean_arrival [dict get $sinks $root]]
-    }
-    set latest [tcl::mathfunc::max {*}[dict values $means]]
-    set padded 0
-    foreach root $roots {
-      set gap [expr {$latest - [dict get $means $root]}]
-      if {$round == 1} {
-        puts [format "%s %s: %d registers, mean %.3f ns" $label [$root getName] [llength [dict get $sinks $root]] [dict get $means $root]]
-      }
-      if {$gap >= $::pad_delay} {
-        for {set count 0} {$count < int($gap / $::pad_delay)} {incr count} {
-          pad_before $root ${label}_pad_[incr ::pad_count]
-        }
-        incr padded [expr {int($gap / $::pad_delay)}]
-      }
-    }
-    set earliest [tcl::mathfunc::min {*}[dict values $means]]
-    puts [format "%s round %d: branch means %.3f to %.3f ns, %d buffers added" $label $round $earliest $latest $padded]
-    if {!$padded} {
-      return
-    }
-  }
-  error "$label branches not balanced after $::pad_rounds rounds"
-}
-# A buf_2 adds about 0.1 ns at the slow corner, so an early branch gets one for every whole
-# 0.1 ns that it is early. The branches end within 0.1 ns of each other, and none overtakes the
-# latest.
-set ::pad_delay 0.1
+# Branches end within 0.1 ns of each other, and none overtakes the latest
 set ::pad_step 0.1
-set ::pad_rounds 12
-set ::pad_count 0
 balance clock_branch $::branch_roots
 balance test_clock_branch $::test_roots
 
