@@ -14,6 +14,7 @@ include flow/images.mk
 include flow/views.mk
 include tb/final/final.mk
 include formal/mutants/mutants.mk
+include flow/power.mk
 
 SIGNOFF_THREADS ?= 4
 
@@ -69,7 +70,8 @@ test:
 	bash scripts/run_tests.sh
 
 # Every level to GDS, then sign-off of the partition and the top, and the project's own checks
-# on the final databases, the final-netlist MBIST bench and the hand-off views with their check.
+# on the final databases, the final-netlist MBIST bench, the hand-off views with their check,
+# and the imaging power of both levels beside the march.
 # The partition's sign-off runs beside the top's flow, which needs only the partition's layout
 # and views, with its output in build/signoff/tdi_slice.log. Every later step runs whatever the
 # steps before it gave, and the checks run with -k, since after runs 37 to 40 the top's clock
@@ -89,7 +91,8 @@ signoff_partition = $(call signoff_level,tdi_slice)$(if $(filter 1,$(SIGNOFF_REL
 SIGNOFF_CHECKS = \
   "$(MAKE) --no-print-directory -k checks-tdi_slice checks-surcoat_tdi flat-timing checks-selftest" \
   "$(MAKE) --no-print-directory final-mbist final-mbist-selftest" \
-  "$(MAKE) --no-print-directory views views-check"
+  "$(MAKE) --no-print-directory views views-check" \
+  "$(MAKE) --no-print-directory power-imaging power-table"
 
 .PHONY: release
 signoff:
