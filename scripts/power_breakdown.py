@@ -12,9 +12,8 @@ def cell_class(name, cell):
         return 'SRAMs'
     if cell.startswith('tdi_slice'):
         return 'partitions'
-    if leaf.startswith(('clkbuf_', 'delaybuf_', 'clk_trunk', 'clk_node', 'clk_tap')):
-        size = re.search(r'_(\d+)$', cell)
-        return 'clock buffers %s' % (cell.replace('sg13g2_', ''))
+    if re.match(r'(clkbuf|delaybuf|clock|test_clock)_', leaf) and cell.startswith('sg13g2_buf_'):
+        return 'clock buffers %s' % cell.replace('sg13g2_', '')
     if leaf.startswith('clkload'):
         return 'clock dummy loads'
     if 'lgcp' in cell:

@@ -104,7 +104,7 @@ foreach sram_net [lsort -unique $sram_nets] {
 source $::env(FLOW_SCRIPTS)/clock_sizing.tcl
 source $::env(FLOW_SCRIPTS)/clock_balance.tcl
 estimate_parasitics -placement
-size_clock_buffers clkbuf_*
+size_clock_buffers clkbuf_* $::env(CLOCK_LEAF_LOAD) 1
 set branch_roots [balance_leaves clkbuf_* $::env(CLOCK_LEAF_TOLERANCE)]
 foreach inst [$block getInsts] {
   if {[string match $::gate_pattern [[$inst getMaster] getName]]} {
