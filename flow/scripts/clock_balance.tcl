@@ -138,14 +138,10 @@ proc pins_centroid {pins} {
   return [list [expr {$sum_x / $count / $::dbu}] [expr {$sum_y / $count / $::dbu}]]
 }
 
-# Leaves of the builder's trees (buffers named by the pattern that drive registers alone) aligned
-# within each tree, a tree being everything below one clock gate or one port. Registers that the
-# builder hung on a branch node beside its buffers first go behind a leaf buffer of their own,
-# since they would otherwise arrive a whole level early. Returns the top buffer of each tree that
-# hangs on a port.
-proc balance_leaves {pattern tolerance} {
+# Registers that the builder hung on a branch node beside its buffers go behind a leaf buffer of
+# their own, since they would otherwise arrive a whole level early
+proc split_branch_registers {pattern} {
   set block [ord::get_db_block]
-  set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   set split 0
   foreach inst [$block getInsts] {
@@ -163,15 +159,29 @@ proc balance_leaves {pattern tolerance} {
       }
     }
     if {$buffers && [llength $pins]} {
-      insert_buffer -buffer_cell $::pad_buffer -load_pins $pins -location [pins_centroid $pins] \
+      insert_buffer -buffer_cell $::env(CLOCK_LEAF_BUFFER) -load_pins $pins -location [pins_centroid $pins] \
         -buffer_name clkbuf_split_[incr split] -net_name clknet_split_$split
     }
   }
   puts "Registers beside branch buffers moved behind $split leaf buffers"
+}
 
+# The builder's own buffers, the ones its trees are made of
+proc is_builder_buffer {inst} {
+  return [expr {[is_buffer $inst] && [regexp {^(clkbuf|delaybuf)_} [$inst getName]]}]
+}
+
+# Leaves of the builder's trees (its buffers that drive registers alone) aligned within each
+# tree, a tree being everything that the builder hung below one cell or one port. Returns the
+# top buffer of each tree that hangs on a port.
+proc balance_leaves {tolerance} {
+  set block [ord::get_db_block]
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
   set trees [dict create]
+  set port_trees {}
   foreach inst [$block getInsts] {
-    if {![string match $pattern [$inst getName]] || ![is_buffer $inst]} {
+    if {![is_builder_buffer $inst]} {
       continue
     }
     set leaf 1
@@ -185,23 +195,20 @@ proc balance_leaves {pattern tolerance} {
       continue
     }
     set up $inst
-    while {[set driver [clock_driver $up]] ne "" && [is_buffer $driver]} {
+    while {[set driver [clock_driver $up]] ne "" && [is_builder_buffer $driver]} {
       set up $driver
     }
     if {$driver eq ""} {
       dict lappend trees $up $inst
+      lappend port_trees $up
     } else {
       dict lappend trees $driver $inst
     }
   }
-  set port_trees {}
   dict for {tree leaves} $trees {
     if {[llength $leaves] > 1} {
       balance clock_leaf $leaves $tolerance
     }
-    if {[is_buffer $tree]} {
-      lappend port_trees $tree
-    }
   }
-  return $port_trees
+  return [lsort -unique $port_trees]
 }

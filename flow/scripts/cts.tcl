@@ -104,8 +104,9 @@ foreach sram_net [lsort -unique $sram_nets] {
 source $::env(FLOW_SCRIPTS)/clock_sizing.tcl
 source $::env(FLOW_SCRIPTS)/clock_balance.tcl
 estimate_parasitics -placement
+split_branch_registers clkbuf_*
 size_clock_buffers clkbuf_* $::env(CLOCK_LEAF_LOAD) 1
-set branch_roots [balance_leaves clkbuf_* $::env(CLOCK_LEAF_TOLERANCE)]
+set branch_roots [balance_leaves $::env(CLOCK_LEAF_TOLERANCE)]
 foreach inst [$block getInsts] {
   if {[string match $::gate_pattern [[$inst getMaster] getName]]} {
     lappend branch_roots $inst

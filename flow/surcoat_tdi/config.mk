@@ -90,8 +90,8 @@ export CLOCK_BRANCH_BUFFER = sg13g2_buf_8
 export CLOCK_LEAF_BUFFER = sg13g2_buf_4
 export CLOCK_LEAF_LOAD = 16
 export CLOCK_LEAF_TOLERANCE = 0.1
-# Trunk and node buffers at 12 fF of load per unit of drive
-export CLOCK_TRUNK_LOAD = 12
+# Node buffers at 12 fF of load per unit of drive
+export CLOCK_NODE_LOAD = 12
 
 # The ring domain in test mode (flow/scripts/surcoat_tdi/test_clock.tcl): the test clock mux's
 # clk input is moved up the core tree to the core registers' mean arrival, and each ring input

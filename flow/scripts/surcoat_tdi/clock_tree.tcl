@@ -285,12 +285,13 @@ clock_tree_synthesis -clk_nets [join $build_nets " "] \
 # The builder's leaves sized to their registers and aligned within each tree, ahead of the
 # balance of the branches
 estimate_parasitics -placement
+split_branch_registers clkbuf_*
 size_clock_buffers clkbuf_* $::env(CLOCK_LEAF_LOAD) 1
-balance_leaves clkbuf_* $::env(CLOCK_LEAF_TOLERANCE)
+balance_leaves $::env(CLOCK_LEAF_TOLERANCE)
 
-# The trunk and node buffers sized for the loads that the builder left on them, which keeps a
-# buf_8 on each trunk run and the nodes that drive two runs at buf_16
-size_clock_buffers clock_* $::env(CLOCK_TRUNK_LOAD) 0
+# Each region's node buffer drives the root of one of the builder's trees only, so it is sized
+# for that load. The trunks keep their buf_8 runs and buf_16 nodes.
+size_clock_buffers clock_free_* $::env(CLOCK_NODE_LOAD) 0
 
 # Branch balance at the slow corner with placement parasitics. Each early branch gets more
 # buffers ahead of its root each round, until its registers' mean arrival is within one pad step
