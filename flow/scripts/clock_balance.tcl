@@ -212,3 +212,35 @@ proc balance_leaves {tolerance} {
   }
   return [lsort -unique $port_trees]
 }
+
+# A buffer of the builder's that drives more than the fanout limit hands its loads, split by
+# location, to new buffers of the branch size. With a buffer every 300 um, the builder drove the
+# 16 leaves of each small gated tree straight from its root.
+proc split_clock_fanout {limit} {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  set split 0
+  foreach inst [$block getInsts] {
+    if {![is_builder_buffer $inst]} {
+      continue
+    }
+    set loads [load_terms [[output_term $inst] getNet]]
+    if {[llength $loads] <= $limit} {
+      continue
+    }
+    set placed {}
+    foreach term $loads {
+      lassign [[$term getInst] getLocation] x y
+      lappend placed [list $x $y [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]]
+    }
+    set groups [expr {int(ceil(double([llength $loads]) / $limit))}]
+    set size [expr {int(ceil(double([llength $loads]) / $groups))}]
+    set placed [lsort -integer -index 0 $placed]
+    for {set first 0} {$first < [llength $placed]} {incr first $size} {
+      set pins [lmap entry [lrange $placed $first [expr {$first + $size - 1}]] {lindex $entry 2}]
+      insert_buffer -buffer_cell $::env(CLOCK_BRANCH_BUFFER) -load_pins $pins -location [pins_centroid $pins] \
+        -buffer_name clkbuf_fanout_[incr split] -net_name clknet_fanout_$split
+    }
+  }
+  puts "Clock buffers over a fanout of $limit: $split buffers added"
+}

@@ -104,6 +104,7 @@ foreach sram_net [lsort -unique $sram_nets] {
 source $::env(FLOW_SCRIPTS)/clock_sizing.tcl
 source $::env(FLOW_SCRIPTS)/clock_balance.tcl
 estimate_parasitics -placement
+split_clock_fanout $::env(CTS_CLUSTER_SIZE)
 split_branch_registers clkbuf_*
 size_clock_buffers clkbuf_* $::env(CLOCK_LEAF_LOAD) 1
 set branch_roots [balance_leaves $::env(CLOCK_LEAF_TOLERANCE)]

@@ -285,6 +285,7 @@ clock_tree_synthesis -clk_nets [join $build_nets " "] \
 # The builder's leaves sized to their registers and aligned within each tree, ahead of the
 # balance of the branches
 estimate_parasitics -placement
+split_clock_fanout $::env(CTS_CLUSTER_SIZE)
 split_branch_registers clkbuf_*
 size_clock_buffers clkbuf_* $::env(CLOCK_LEAF_LOAD) 1
 balance_leaves $::env(CLOCK_LEAF_TOLERANCE)
