@@ -39,6 +39,33 @@ repair_design -match_cell_footprint
 foreach entry $diode_pins {
   [lindex $entry 0] connect [lindex $entry 1]
 }
+
+# The resizer judges a new buffer on its own estimate and left an SRAM data pin at 0.66 ns
+# against its 0.6 ns limit on the extracted wires. A macro input over 95% of its limit gets a
+# buffer beside the pin, since sign-off reads the limit a little lower than the flow.
+set_max_transition [expr {0.95 * $::env(MACRO_INPUT_SLEW)}] [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set_max_transition 10 [current_design]
+set macro_buffers 0
+foreach line [split $slew_report \n] {
+  if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> inst_name pin_name]} {
+    continue
+  }
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [[$inst findITerm $pin_name] getBBox]
+  set pin [get_pins [string map {[ \\[ ] \\]} $inst_name/$pin_name]]
+  insert_buffer -buffer_cell $::env(MACRO_INPUT_BUFFER) -load_pins $pin \
+    -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}] \
+      [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]] \
+    -buffer_name macro_input_[incr macro_buffers] -net_name macro_input_${macro_buffers}_net
+}
+puts "Macro inputs over 95% of their slew limit: $macro_buffers buffers"
+
 repair_timing -setup -verbose
 repair_timing -hold -verbose
 

@@ -67,6 +67,10 @@ export CORNERS = slow fast
 export SETUP_SLACK_MARGIN = 0.0
 export HOLD_SLACK_MARGIN = 0.15
 
+# The ECO buffers an SRAM input that routing left near its slew limit (0.6 ns at the slow corner)
+export MACRO_INPUT_SLEW = 0.6
+export MACRO_INPUT_BUFFER = sg13g2_buf_4
+
 # Routing and fill, with no decap cells among the fillers
 export ANTENNA_DIODE = sg13g2_antennanp
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
