@@ -58,7 +58,7 @@ foreach line [split $slew_report \n] {
     continue
   }
   set box [[$inst findITerm $pin_name] getBBox]
-  set pin [get_pins [string map {[ \\[ ] \\]} $inst_name/$pin_name]]
+  set pin [get_pins $inst_name/$pin_name]
   insert_buffer -buffer_cell $::env(MACRO_INPUT_BUFFER) -load_pins $pin \
     -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}] \
       [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]] \
