@@ -89,6 +89,21 @@ run   level        stage reached                commit               WNS (ns)   
 75    surcoat_tdi  sign-off of run 73, release  304d296              +0.138      0             +0.085      0          572,365
 76    both         runs 72, 73 again, compared  304d296              as 72, 73   as 72, 73     as 72, 73   0          as 72, 73
 77    both         sign-off of run 76           304d296              as 74, 75   0             as 74, 75   0          as 72, 73
+78    tdi_slice    clock tree (4_cts), trials   after b75152b        not kept    not kept      not kept    none       not kept
+79    tdi_slice    final, extracted (6_final)   f6abcde              +0.736      0             +0.035      0          396,686
+80    tdi_slice    final, leaves within 0.2 ns  after f6abcde        +0.753      0             +0.041      0          393,124
+81    surcoat_tdi  clock tree (4_cts), trial    5dd4c63              -0.073      -0.073        +0.140      none       not kept
+82    surcoat_tdi  clock tree (4_cts), trial    1387d7a              +0.022      0             +0.140      none       475,255
+83    surcoat_tdi  global route, 0.3 ns margin  after 1387d7a        -7.970      -12.299       -0.030      0          not kept
+84    surcoat_tdi  global route, diodes first   after 1387d7a        none        none          none        failed     not kept
+85    tdi_slice    final, release run           1387d7a              +0.672      0             +0.039      0          not kept
+86    surcoat_tdi  ECO (5_3), stopped           1387d7a              -7.406      -31.099       -0.013      0          not kept
+87    tdi_slice    sign-off of run 85, stopped  1387d7a              met         0             met         0          not kept
+88    tdi_slice    final, release run           42f014d              +0.590      0             +0.069      0          not kept
+89    tdi_slice    final, release run           8f3838c              +0.662      0             +0.070      0          392,994
+90    surcoat_tdi  final, release run           8f3838c              +0.203      0             +0.097      0          not read
+91    tdi_slice    sign-off of run 89           8f3838c              +0.716      0             +0.070      0          392,994
+92    surcoat_tdi  sign-off of run 90, probe    8f3838c              +0.203      0             +0.087      not run    not read
 ====  ===========  ===========================  ===================  ==========  ============  ==========  =========  ============
 
 From run 23 on, the area column is the standard-cell area of the final level (clock trees,
@@ -99,6 +114,13 @@ layout of run 23 again, with the top's new RTL in its bench; the partition's own
 not change. Run 32 ran sign-off's grid and IR checks, and its equiv and rtl checks with the
 partitions' scan inputs held, on run 30's layout. Run 33 was stopped in its ECO once the second
 session's global route had shown the cost of the diodes (``r15_top_control_copies_and_grid.rst``).
+
+Run 78 is the partition's clock tree stage under several tree settings, one at a time, judged on
+placement parasitics (``r21_clock_tree_power.rst``). Run 80 is run 79 with
+``CLOCK_LEAF_TOLERANCE=0.2``. Runs 83 and 84 were stopped after the global route. Runs 85 to 87
+and 88 were release runs stopped on the partition's electrical faults, run 92 is sign-off's
+slack, electrical, clocks, antenna and power checks on run 90's layout, which failed electrical,
+and the release run of runs 89 to 92 was stopped there.
 
 Runs 70 and 71 were clean checkouts of the same commit, built side by side. Their partitions
 differed from the clock tree on, and both were stopped in the top's detailed route once the
@@ -152,10 +174,13 @@ Records of the runs that decided something:
 - ``r20_repeatable_stages_and_release.rst``: the fast corner's parasitics, why two clean
   checkouts differed and the fix, the release run from a clean checkout with a second clean
   rebuild beside it, and top mutant 21 (runs 70 to 77).
+- ``r21_clock_tree_power.rst``: where release 1.0's power went, the clock trees designed for
+  power at both levels, the hold margin, two trials on the top's global route, and the release
+  runs of 1.1 (runs 78 to 92).
 
 The placed pictures in ``images/`` are of runs 5 and 6. The final layout and clock pictures
 are of the release run's layouts, runs 72 and 73 (``make images``); the partition's equals
-run 55's.
+run 55's. The clock pictures ending in ``_1_1`` are of runs 89 and 90.
 
 ``signoff.csv`` holds the main figures of the release run's sign-off of both levels (runs 74
 and 75), written by ``signoff run --record`` ahead of the runs at the release bars.

@@ -13,6 +13,24 @@ The release bars add the comparison of every figure with the record. At this siz
 
 Setup and hold are met in every mode at every corner, and so are port-register skew, every slew, load and fanout limit, IR, DRC, LVS, equivalence, the testbench on RTL and gate-level simulation of both netlists. The project's own checks pass at both levels: clock skew at both corners, TopMetal2 spacing, the chain flush through every chain, flat timing across the hierarchy, MBIST and the TAP simulated on the final netlists with no RTL, and the hand-off views with their timing check. Nothing is left in `signoff/pending`. A second clean checkout of the same commit, built beside it, gave identical databases at every stage of both levels and also ends in `SIGNOFF PASS` at both levels (runs 76 and 77). `runs/signoff.csv` holds the release run's figures, written by `signoff run --record`. Still open: top mutant 21 has neither a test nor a proof, and the staging-queue bound is seen in the bench only indirectly (see Known weaknesses).
 
+Release 1.1, which is to cut power by at least 10% at both levels with the same bench, targets and margins, is not made yet. Its flow differs from release 1.0's in the clock trees, which are designed for power at both levels, in the ties of the SRAM pins, and in two ECO steps. A `make release` of those changes on a clean checkout of commit 8f3838c (runs 89 to 92) signed off the partition under its power goal, and the top's flow closed timing, but a probe of the top's sign-off found two electrical faults, and the run was stopped before the top's own sign-off. The table sets release 1.0 beside that run. `runs/r21_clock_tree_power.rst` records the power breakdown, the trees, the trials and the failed runs before it.
+
+| figure | release 1.0 | release 1.1 candidate |
+|---|---|---|
+| `tdi_slice` power on the march, goal 58.2 mW | 64.69 mW (run 74) | 55.87 mW, -13.6% (run 91) |
+| `tdi_slice` power in imaging | 57.64 mW (run 74's layout) | 49.43 mW, -14.2% (run 89's layout) |
+| `surcoat_tdi` power on the march, goal 274.0 mW | 304.47 mW (run 75) | 263.14 mW, -13.6%, the top's 39.66 mW and four partitions at run 91's figure (run 90, probe) |
+| `surcoat_tdi` power in imaging | 274.22 mW (run 75's layout) | not run |
+| clock power on the march, partition and top's own | 13.81 and 11.35 mW (runs 74, 75) | 5.28 and 5.34 mW (run 91, run 90 probe) |
+| setup and hold slack, partition | +0.393 and +0.029 ns (run 74) | +0.716 and +0.070 ns (run 91) |
+| setup and hold slack, top | +0.138 and +0.085 ns (run 75) | +0.203 and +0.087 ns (run 90 probe) |
+| register skew, project's clock report, slow and fast | partition 0.433 and 0.182 ns, top 0.377 and 0.163 ns (runs 74, 75) | partition 0.383 and 0.160 ns (run 91), top 0.279 and 0.145 ns (run 90 probe) |
+| clock-pin slew, typical | partition 108 ps, top 77 ps (runs 74, 75) | partition 89 ps (run 91), top 110 ps (run 90 probe) |
+| sign-off | `SIGNOFF PASS` at both levels, and at the release bars (runs 74, 75) | partition `SIGNOFF PASS tdi_slice: 29 passed` (run 91); the top's probe failed the electrical check: two scan inputs without a port buffer, and 2.626 ns of slew at the TAP's reset against 2.507 ns (run 90 probe) |
+| cells after routing, partition and top | 16,171 and 24,645 (runs 72, 73) | 15,504 and 23,638 (runs 89, 90) |
+
+`runs/signoff.csv` still holds release 1.0's figures, and the Targets table below is release 1.0's.
+
 The RTL is frozen at commit 09c5f53. Later RTL changes need a reason from a report, a review or a failing test, named in the commit message. One has been made since: commit 9a951bc gives each interpolator its own copy of the interpolator control, for the setup misses of run 29.
 
 ## Targets and results
@@ -50,13 +68,15 @@ The top's clock tree is our own (`flow/scripts/surcoat_tdi/clock_tree.tcl`, desi
 - The clock report's margins at the top are 0.123 ns on `clk` and 0.094 ns on `tap_tck` at the slow corner after routing.
 - A probe with the stricter copy of the kit's antenna deck, which sign-off does not run, flagged two gates inside SRAM macros on run 67's GDS: a cumulative ratio of 252.5 against 200 at (1,465.8, 299.9 um) in the partition's own coordinates, inside `u_sram3`, and 215.5 inside one realignment SRAM at the top. The partition of the release is identical to run 67's partition (run 55). The release's top was not probed.
 - The final-netlist MBIST bench is zero-delay and 2-state, with cell functions from Liberty, and the full 1,023 passes were not simulated.
+- The release 1.1 build (runs 89 and 90) is not signed off at the top. A probe of sign-off on run 90's layout failed its electrical check: `scan_in[5]` and `scan_in[9]` reach their first scan registers with no buffer, since the stitch joins a chain's first register straight to its scan input and only a hold cell stood between in release 1.0, and the reset of the TAP's data register reaches 2.626 ns of slew at 15 pins against 2.507 ns at the slow corner. The top's imaging power, IR drop, the project's checks, the final-netlist MBIST bench and the views were not run on that layout, and the stricter antenna probe of the new top did not finish.
+- The partition's ECO repairs antennas only where it routes the level again; where its repair changes nothing the level keeps what the detailed route left (run 88 kept one net at a ratio of 283 against 200).
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
 | `make test` | the checks that CI runs (`.ci/run` calls it): sign-off's lock, design, bench, coverage and mutant checks at both levels, the mutant proofs, placement of both levels, sign-off's early constraint checks on the placed levels, the floorplan check, the four-state X check, the final-netlist MBIST bench on the synthesized netlists, and the self-tests of the chain flush and the TopMetal2 check |
-| `make signoff` | every level from a clean checkout to GDS and the top's views, `signoff run` on `tdi_slice` beside the top's flow and then on `surcoat_tdi`, then the project's own checks of the final layouts, the final-netlist MBIST bench and the hand-off views with their check; every step runs whatever the one before gave |
+| `make signoff` | every level from a clean checkout to GDS and the top's views, `signoff run` on `tdi_slice` beside the top's flow and then on `surcoat_tdi`, then the project's own checks of the final layouts, the final-netlist MBIST bench, the hand-off views with their check and the imaging power; every step runs whatever the one before gave |
 | `make release` | the same, with sign-off's figures recorded in `runs/signoff.csv` and each level then signed off again at the release bars (`build/signoff/LEVEL.release`) |
 | `make place-LEVEL`, `make cts-LEVEL`, `make route-LEVEL`, `make eco-LEVEL`, `make patch-surcoat_tdi`, `make final-eco-surcoat_tdi`, `make gds-LEVEL` | synthesis and the flow's stages, the top's last two repairing its extracted routed level; each stage saves its database under `build/flow/LEVEL/` and reruns only when its inputs' content changes |
 | `make abstract-tdi_slice`, `make routed-abstract-tdi_slice`, `make views-surcoat_tdi` | LEF and Liberty views at the slow, typical and fast corners, one corner per session |
@@ -67,6 +87,7 @@ The top's clock tree is our own (`flow/scripts/surcoat_tdi/clock_tree.tcl`, desi
 | `make mutant-proofs` | the SBY proofs that six surviving mutants change no output, each also run on a change that must fail it |
 | `make views`, `make views-check`, `make views-selftest` | the hand-off views of both levels with their manifest in `build/views/`, their timing against flat timing and the LEFs read back, and the check seen to fail on damaged views |
 | `make images` | layout and clock-tree pictures of both final levels |
+| `make power-imaging`, `make power-table` | sign-off's power check of both final levels in the fullest imaging window (`signoff/LEVEL.imaging.toml`, each partition copy at its own imaging figure), and the march and imaging figures side by side; a step of `make signoff` |
 | `make model` | the two protocol models (outside CI) |
 
 `build/` may be a link to a cache folder; nothing in it is committed.
