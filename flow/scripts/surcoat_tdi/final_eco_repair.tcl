@@ -81,6 +81,92 @@ foreach candidate $candidates {
 }
 puts "Last ECO: $removed delay cells removed"
 
+# Loads over 95% of their slew limit on the extracted wires go behind a buffer at their centre.
+# In run 90 the reset of the TAP's data register reached 2.63 ns at the slow corner against
+# sign-off's 2.51 ns, at 15 pins of one net.
+set cell_slew_limit 2.507
+set_max_transition [expr {0.95 * $cell_slew_limit}] [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set_max_transition 10 [current_design]
+set slow_loads [dict create]
+foreach line [split $slew_report \n] {
+  if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name]} {
+    set pin [get_pins $name]
+    if {[get_property $pin direction] eq "input"} {
+      dict lappend slow_loads [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+}
+set slew_buffers 0
+dict for {net_name pins} $slow_loads {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set first [lindex $pins 0]
+  set slow_net [[[sta::sta_to_db_inst [get_cells -of_objects $first]] findITerm [get_property $first lib_pin_name]] getNet]
+  set name slew_buffer_[incr slew_buffers]
+  # The resizer adds a number to the names it is given
+  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins \
+    -location [list [expr {$sum_x / [llength $pins] / $dbu}] [expr {$sum_y / [llength $pins] / $dbu}]] \
+    -buffer_name $name -net_name ${name}_net]]
+  foreach net [list $slow_net [[$buffer findITerm X] getNet]] {
+    dict set touched [$net getName] $net
+  }
+  puts "Last ECO: [$buffer getName] before [llength $pins] loads of $net_name"
+}
+puts "Last ECO: $slew_buffers slew buffers"
+
+# Buffers at the input ports that drive logic. The stitch joins a chain's first scan register
+# straight to its scan input, and only a hold cell, where the chain needed one, stood between.
+set input_master [[ord::get_db] findMaster sg13g2_buf_4]
+set core [$block getCoreArea]
+set input_buffered 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set loads {}
+  set bare 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master getName] eq $::env(ANTENNA_DIODE)} continue
+    lappend loads $iterm
+    if {![regexp {^sg13g2_(buf|dlygate)} [$master getName]]} {
+      set bare 1
+    }
+  }
+  if {!$bare} continue
+  set index 0
+  while {[$block findInst port_buffer_$index] ne "NULL"} {
+    incr index
+  }
+  set buffer [odb::dbInst_create $block $input_master port_buffer_$index]
+  set drive [odb::dbNet_create $block port_buffer_${index}_out]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $drive
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $drive
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 4000)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 4000)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  dict set touched [$net getName] $net
+  dict set touched [$drive getName] $drive
+  incr input_buffered
+  puts "Last ECO: port_buffer_$index at [$bterm getName]"
+}
+puts "Last ECO: $input_buffered input ports buffered"
+
 # Buffers at the output ports that a partition pin drives. The stitch joins the last segment of
 # a chain straight to its scan output, and the ports must see a buffer, not a partition's pin.
 set port_master [[ord::get_db] findMaster sg13g2_buf_4]
@@ -124,7 +210,7 @@ global_connect
 # New cells go to legal sites, and every other cell stays where it is
 set kept {}
 foreach inst [$block getInsts] {
-  if {![string match port_buffer_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {![regexp {^(port|slew)_buffer_} [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend kept $inst
   }
