@@ -5,7 +5,7 @@ Release 1.1 is about power. Sign-off's power figure on the march (two MBIST pass
 corner) was 64.69 mW for ``tdi_slice`` (run 74) and 304.47 mW for ``surcoat_tdi`` (run 75), and
 its goals are now 58.2 and 274.0 mW, 10% under release 1.0. This record covers where the power
 went, the clock trees designed at both levels, the hold margin, two trials on the top's global
-route, the release runs (runs 78 to 92) and the stricter antenna probe of the new top.
+route, the release runs (runs 78 to 93) and the stricter antenna probe of the new top.
 
 **Where the power went.** ``scripts/power_breakdown.py`` sorts sign-off's table of instance
 power by cell class. On release 1.0 the partition's clock buffers drew more than its registers,
@@ -307,15 +307,21 @@ electrical check on two counts, so run 92 would have failed too:
 
 The top's power in the probe counted the partitions at nothing, since the partition's sign-off
 had not finished, so the total above adds four times run 91's figure. The release run was
-stopped there, and release 1.1 is not made. A repair of both faults in the top's last ECO, a
-buffer at each input port that drives logic and a buffer before the slowest loads of a net, was
-written and failed on its first trial, and is not committed.
+stopped there, and release 1.1 is not made.
+
+The top's last ECO now repairs both faults (commit 4a716a9): a buffer at each input port that
+reaches logic without one, and a ``buf_4`` before the loads of a net that are over 95% of the
+cells' slew limit on the extracted wires. Run 93 ran that stage and the final stage again on
+run 90's patched level. It added the buffer before the 15 reset pins and port buffers at
+``scan_in[5]`` and ``scan_in[9]``, routed 54 nets again with no antenna fault left after two
+rounds, and the final stage's report shows no pin over its slew limit, with setup at +0.203 ns
+and hold at +0.063 ns at the fast corner. Sign-off was not run on run 93.
 
 **Antenna probe.** The stricter copy of the kit's antenna deck was started on run 90's GDS and
-had not finished when the session ended, so the new top is not probed.
+was stopped unfinished with the release run, so the new top is not probed.
 
-**What was not done.** Release 1.1 is not made: the top's two electrical faults above need a fix
-and a new release run. The imaging power of the top, its IR drop, the project's checks, the
+**What was not done.** Release 1.1 is not made: the fix of the top's two electrical faults needs
+a new release run. The imaging power of the top, its IR drop, the project's checks, the
 final-netlist MBIST bench and the views were not run on the new layouts. The partition's ECO
 repairs antennas only where it routes again, and a level that its repair leaves alone keeps
 whatever the detailed route left (run 88 kept one net at a ratio of 283 against 200). The RTL

@@ -104,6 +104,7 @@ run   level        stage reached                commit               WNS (ns)   
 90    surcoat_tdi  final, release run           8f3838c              +0.203      0             +0.097      0          not read
 91    tdi_slice    sign-off of run 89           8f3838c              +0.716      0             +0.070      0          392,994
 92    surcoat_tdi  sign-off of run 90, probe    8f3838c              +0.203      0             +0.087      not run    not read
+93    surcoat_tdi  run 90's last ECO again      4a716a9              +0.203      0             +0.063      0          not read
 ====  ===========  ===========================  ===================  ==========  ============  ==========  =========  ============
 
 From run 23 on, the area column is the standard-cell area of the final level (clock trees,
@@ -120,7 +121,8 @@ placement parasitics (``r21_clock_tree_power.rst``). Run 80 is run 79 with
 ``CLOCK_LEAF_TOLERANCE=0.2``. Runs 83 and 84 were stopped after the global route. Runs 85 to 87
 and 88 were release runs stopped on the partition's electrical faults, run 92 is sign-off's
 slack, electrical, clocks, antenna and power checks on run 90's layout, which failed electrical,
-and the release run of runs 89 to 92 was stopped there.
+and the release run of runs 89 to 92 was stopped there. Run 93 ran the top's last ECO and final
+stage again on run 90's patched level, with the repair of those faults.
 
 Runs 70 and 71 were clean checkouts of the same commit, built side by side. Their partitions
 differed from the clock tree on, and both were stopped in the top's detailed route once the
@@ -176,7 +178,7 @@ Records of the runs that decided something:
   rebuild beside it, and top mutant 21 (runs 70 to 77).
 - ``r21_clock_tree_power.rst``: where release 1.0's power went, the clock trees designed for
   power at both levels, the hold margin, two trials on the top's global route, and the release
-  runs of 1.1 (runs 78 to 92).
+  runs of 1.1 (runs 78 to 93).
 
 The placed pictures in ``images/`` are of runs 5 and 6. The final layout and clock pictures
 are of the release run's layouts, runs 72 and 73 (``make images``); the partition's equals

@@ -13,7 +13,7 @@ The release bars add the comparison of every figure with the record. At this siz
 
 Setup and hold are met in every mode at every corner, and so are port-register skew, every slew, load and fanout limit, IR, DRC, LVS, equivalence, the testbench on RTL and gate-level simulation of both netlists. The project's own checks pass at both levels: clock skew at both corners, TopMetal2 spacing, the chain flush through every chain, flat timing across the hierarchy, MBIST and the TAP simulated on the final netlists with no RTL, and the hand-off views with their timing check. Nothing is left in `signoff/pending`. A second clean checkout of the same commit, built beside it, gave identical databases at every stage of both levels and also ends in `SIGNOFF PASS` at both levels (runs 76 and 77). `runs/signoff.csv` holds the release run's figures, written by `signoff run --record`. Still open: top mutant 21 has neither a test nor a proof, and the staging-queue bound is seen in the bench only indirectly (see Known weaknesses).
 
-Release 1.1, which is to cut power by at least 10% at both levels with the same bench, targets and margins, is not made yet. Its flow differs from release 1.0's in the clock trees, which are designed for power at both levels, in the ties of the SRAM pins, and in two ECO steps. A `make release` of those changes on a clean checkout of commit 8f3838c (runs 89 to 92) signed off the partition under its power goal, and the top's flow closed timing, but a probe of the top's sign-off found two electrical faults, and the run was stopped before the top's own sign-off. The table sets release 1.0 beside that run. `runs/r21_clock_tree_power.rst` records the power breakdown, the trees, the trials and the failed runs before it.
+Release 1.1, which is to cut power by at least 10% at both levels with the same bench, targets and margins, is not made yet. Its flow differs from release 1.0's in the clock trees, which are designed for power at both levels, in the ties of the SRAM pins, and in two ECO steps. A `make release` of those changes on a clean checkout of commit 8f3838c (runs 89 to 92) signed off the partition under its power goal, and the top's flow closed timing, but a probe of the top's sign-off found two electrical faults, and the run was stopped before the top's own sign-off. The top's last ECO now repairs both (commit 4a716a9, run 93 on run 90's patched level), which needs a new release run. The table sets release 1.0 beside that run. `runs/r21_clock_tree_power.rst` records the power breakdown, the trees, the trials and the failed runs before it.
 
 | figure | release 1.0 | release 1.1 candidate |
 |---|---|---|
@@ -68,7 +68,7 @@ The top's clock tree is our own (`flow/scripts/surcoat_tdi/clock_tree.tcl`, desi
 - The clock report's margins at the top are 0.123 ns on `clk` and 0.094 ns on `tap_tck` at the slow corner after routing.
 - A probe with the stricter copy of the kit's antenna deck, which sign-off does not run, flagged two gates inside SRAM macros on run 67's GDS: a cumulative ratio of 252.5 against 200 at (1,465.8, 299.9 um) in the partition's own coordinates, inside `u_sram3`, and 215.5 inside one realignment SRAM at the top. The partition of the release is identical to run 67's partition (run 55). The release's top was not probed.
 - The final-netlist MBIST bench is zero-delay and 2-state, with cell functions from Liberty, and the full 1,023 passes were not simulated.
-- The release 1.1 build (runs 89 and 90) is not signed off at the top. A probe of sign-off on run 90's layout failed its electrical check: `scan_in[5]` and `scan_in[9]` reach their first scan registers with no buffer, since the stitch joins a chain's first register straight to its scan input and only a hold cell stood between in release 1.0, and the reset of the TAP's data register reaches 2.626 ns of slew at 15 pins against 2.507 ns at the slow corner. The top's imaging power, IR drop, the project's checks, the final-netlist MBIST bench and the views were not run on that layout, and the stricter antenna probe of the new top did not finish.
+- The release 1.1 build (runs 89 and 90) is not signed off at the top. A probe of sign-off on run 90's layout failed its electrical check: `scan_in[5]` and `scan_in[9]` reach their first scan registers with no buffer, since the stitch joins a chain's first register straight to its scan input and only a hold cell stood between in release 1.0, and the reset of the TAP's data register reaches 2.626 ns of slew at 15 pins against 2.507 ns at the slow corner. The top's last ECO now adds a port buffer at each input that reaches logic and a buffer before loads near their slew limit; run 93 showed no slew violator in the flow's report after it, but sign-off was not run on it. The top's imaging power, IR drop, the project's checks, the final-netlist MBIST bench and the views were not run on the new layouts, and the stricter antenna probe of the new top was stopped unfinished.
 - The partition's ECO repairs antennas only where it routes the level again; where its repair changes nothing the level keeps what the detailed route left (run 88 kept one net at a ratio of 283 against 200).
 
 ## Using the repository
