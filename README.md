@@ -4,7 +4,7 @@ SURCOAT-TDI is the digital time-delay-integration engine of a four-band CMOS sat
 
 ![surcoat_tdi after routing, run 73: the four partitions along the north edge, the three realignment SRAMs and the top's logic in the strip below](runs/images/surcoat_tdi_final.png)
 
-This is release 1.0. Its figures come from one run of `make release` on a clean checkout of commit 304d296 with `build/` empty (runs 72 to 75, 3 h 48 min wall time), and since that commit only records have changed: `runs/signoff.csv` as that run wrote it, this README, `doc/` and `runs/`. Both levels end in `SIGNOFF PASS` and pass sign-off's release bars, where nothing may be open:
+This is release 1.0. Its figures come from one run of `make release` on a clean checkout of commit 304d296 with `build/` empty (runs 72 to 75, 3 h 48 min wall time), and between that commit and the release commit b75152b only records changed: `runs/signoff.csv` as that run wrote it, the README, `doc/` and `runs/`. The flow has changed since, towards release 1.1 (below). Both levels end in `SIGNOFF PASS` and pass sign-off's release bars, where nothing may be open:
 
 - `SIGNOFF PASS tdi_slice: 30 passed` at the release bars, after `SIGNOFF PASS tdi_slice: 29 passed` in the run that recorded the figures;
 - `SIGNOFF PASS surcoat_tdi: 31 passed` at the release bars, after `SIGNOFF PASS surcoat_tdi: 30 passed` in the run that recorded the figures.
