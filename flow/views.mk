@@ -69,29 +69,34 @@ VIEWS_SESSIONS := $(foreach mode,$(FLOW_MODES),$(foreach corner,$(CHECKS_CORNERS
 # Flat timing counts the port budgets from the register nearest the mean clock arrival of all
 # registers, the partitions' too. The hand-off constraints, like sign-off of the top, count them
 # from the top's own registers. The two reference registers' late arrivals differ by 0.417 ns at
-# the slow corner and 0.148 ns at the fast one, so a port path may differ by that much. On the
-# signed-off layouts setup differed by -0.193 to 0.000 ns, and hold, which no port path sets, by
-# -0.011 to +0.006 ns, where the partition's own paths are timed from a driving cell rather than
-# the top's tree.
+# the slow corner and 0.148 ns at the fast one on release 1.0's layouts, so a port path may differ
+# by that much. There setup differed by -0.193 to 0.000 ns, and hold by -0.011 to +0.006 ns, where
+# the partition's own paths are timed from a driving cell rather than the top's tree. Hold was
+# then compared over all paths, since no port path set it. On release 1.1's top a port path
+# (scan_in[5] through its port buffer) set the flat hold at the slow corner, 0.098 ns under the
+# views', so hold is now compared apart: paths from input ports with the setup tolerance, and
+# all other paths with the hold tolerance.
 VIEWS_SETUP_TOLERANCE ?= 0.45
 VIEWS_HOLD_TOLERANCE ?= 0.03
 
-# A timing session: views folder, level, mode_corner, output folder
+# A timing session: views folder, level, mode_corner, output folder, and a flat timing folder in
+# place of the last flat timing run
 views_mode = $(firstword $(subst _, ,$(1)))
 views_timing = VIEWS_DIR=$(1) VIEWS_CHECK=timing VIEWS_LEVEL=$(2) VIEWS_MODE=$(call views_mode,$(3)) \
   VIEWS_CORNER=$(patsubst $(call views_mode,$(3))_%,%,$(3)) VIEWS_RESULT=$(4)/$(3).$(2).row \
-  VIEWS_PARTITION_RESULT=$(4)/$(3).tdi_slice.row VIEWS_FLAT=$(VIEWS_FLAT) \
+  VIEWS_PARTITION_RESULT=$(4)/$(3).tdi_slice.row VIEWS_FLAT=$(or $(5),$(VIEWS_FLAT)) \
   VIEWS_FLAT_TOP=$(FLAT_TOP) VIEWS_FLAT_PARTITION=$(FLAT_PARTITION) \
   VIEWS_SETUP_TOLERANCE=$(VIEWS_SETUP_TOLERANCE) VIEWS_HOLD_TOLERANCE=$(VIEWS_HOLD_TOLERANCE) \
   sta -no_splash -exit scripts/views_check.tcl > $(4)/$(3).$(2).log 2>&1
 
-# Both sessions of a mode and corner, the partition's first: views folder, mode_corner, output folder
+# Both sessions of a mode and corner, the partition's first: views folder, mode_corner, output
+# folder, and a flat timing folder in place of the last flat timing run
 views_pair = mkdir -p $(3); \
   rm -f $(3)/$(2).*.row; \
   status=0; \
   $(call views_timing,$(1),tdi_slice,$(2),$(3)) || status=1; \
   grep "^VIEWS " $(3)/$(2).tdi_slice.log; \
-  $(call views_timing,$(1),surcoat_tdi,$(2),$(3)) || status=1; \
+  $(call views_timing,$(1),surcoat_tdi,$(2),$(3),$(4)) || status=1; \
   grep "^VIEWS " $(3)/$(2).surcoat_tdi.log; \
   test $$status = 0
 
@@ -103,9 +108,9 @@ views_abstract = mkdir -p $(3); \
   grep "^VIEWS\|^$(2):" $(3)/abstract.$(2).log; \
   test $$status = 0
 
-VIEWS_COLUMNS := level mode corner "setup ns" "hold ns" "partition setup" "partition hold" "flat setup" "flat hold" \
-  "setup diff" "hold diff" verdict
-VIEWS_FORMAT := '%-12s %-8s %-16s %9s %8s %16s %15s %11s %10s %11s %10s %s\n'
+VIEWS_COLUMNS := level mode corner "setup ns" "hold ns" "partition setup" "partition hold" "flat setup" \
+  "port hold" "flat port hold" "reg hold" "flat reg hold" "setup diff" "port hold diff" "reg hold diff" verdict
+VIEWS_FORMAT := '%-12s %-8s %-16s %9s %8s %16s %15s %11s %10s %15s %9s %14s %11s %15s %14s %s\n'
 
 .PHONY: views-check views-selftest $(addprefix views-abstract-,$(VIEWS_LEVELS)) $(addprefix views-timing-,$(VIEWS_SESSIONS))
 $(addprefix views-abstract-,$(VIEWS_LEVELS)): views-abstract-%: $(VIEWS_FILES)
@@ -122,7 +127,9 @@ views-check: $(addprefix views-abstract-,$(VIEWS_LEVELS)) $(addprefix views-timi
 
 # The check's own test, on copies of the views with one file damaged in each: the top's clk period
 # in func cut by 1 ns, the setup arc of adc_valid taken out of the partition's slow Liberty view,
-# and the pin adc_valid taken out of the partition's LEF
+# and the pin adc_valid taken out of the partition's LEF; and on the views against copies of flat
+# timing's row, one with the register paths' hold raised by 0.1 ns and one without the hold
+# figures of port and register paths
 VIEWS_SELFTEST_DIR = $(VIEWS_WORK)/selftest
 
 # A copy of the views as links, with one file to be replaced: case, file inside the views folder
@@ -162,4 +169,21 @@ views-selftest: $(VIEWS_FILES)
 	  echo "views check passed a partition LEF without the pin adc_valid"; exit 1; fi
 	grep -q "^VIEWS FAIL abstract tdi_slice: pins of tdi_slice_slow.lib not in tdi_slice.lef: adc_valid (1 in all)$$" \
 	  $(VIEWS_SELFTEST_DIR)/pin.check/abstract.tdi_slice.log
-	@echo "views check fails on the cut clock period, the missing setup arc and the missing LEF pin, as it should"
+	rm -rf $(VIEWS_SELFTEST_DIR)/flat_hold $(VIEWS_SELFTEST_DIR)/flat_old
+	mkdir -p $(VIEWS_SELFTEST_DIR)/flat_hold $(VIEWS_SELFTEST_DIR)/flat_old
+	awk 'NF == 11 { $$9 = sprintf("%.3f", $$9 + 0.1); print }' $(VIEWS_FLAT)/func_slow_1p08V_125C.row \
+	  > $(VIEWS_SELFTEST_DIR)/flat_hold/func_slow_1p08V_125C.row
+	test -s $(VIEWS_SELFTEST_DIR)/flat_hold/func_slow_1p08V_125C.row
+	@if ( $(call views_pair,$(VIEWS_DIR),func_slow_1p08V_125C,$(VIEWS_SELFTEST_DIR)/flat_hold.check,$(VIEWS_SELFTEST_DIR)/flat_hold) ); then \
+	  echo "views check passed flat register-path hold 0.1 ns above the views'"; exit 1; fi
+	grep -q "^VIEWS FAIL surcoat_tdi func slow_1p08V_125C: hold from registers .* over the tolerance" \
+	  $(VIEWS_SELFTEST_DIR)/flat_hold.check/func_slow_1p08V_125C.surcoat_tdi.log
+	awk 'NF == 11 { $$8 = ""; $$9 = ""; print }' $(VIEWS_FLAT)/func_slow_1p08V_125C.row \
+	  > $(VIEWS_SELFTEST_DIR)/flat_old/func_slow_1p08V_125C.row
+	test -s $(VIEWS_SELFTEST_DIR)/flat_old/func_slow_1p08V_125C.row
+	@if ( $(call views_pair,$(VIEWS_DIR),func_slow_1p08V_125C,$(VIEWS_SELFTEST_DIR)/flat_old.check,$(VIEWS_SELFTEST_DIR)/flat_old) ); then \
+	  echo "views check passed a flat timing row without its hold figures of port and register paths"; exit 1; fi
+	grep -q "^VIEWS FAIL surcoat_tdi func slow_1p08V_125C: flat timing row .* has 9 fields, not 11" \
+	  $(VIEWS_SELFTEST_DIR)/flat_old.check/func_slow_1p08V_125C.surcoat_tdi.log
+	@echo "views check fails on the cut clock period, the missing setup arc, the missing LEF pin, the raised"
+	@echo "register-path hold and the flat row without its hold figures, as it should"

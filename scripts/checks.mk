@@ -64,7 +64,8 @@ final-flush-%:
 # the whole hierarchy, or the partition alone with its own constraints
 FLAT_PARTITION ?= build/signoff/tdi_slice
 FLAT_TOP ?= build/signoff/surcoat_tdi
-FLAT_COLUMNS := '%-14s %-8s %-18s %9s %10s %9s %10s %11s %s\n' level mode corner "setup ns" "TNS ns" "hold ns" "TNS ns" unannotated verdict
+FLAT_COLUMNS := '%-14s %-8s %-18s %9s %10s %9s %10s %10s %10s %11s %s\n' level mode corner "setup ns" "TNS ns" "hold ns" "TNS ns" \
+  "port hold" "reg hold" unannotated verdict
 
 flat_timing = mkdir -p $(CHECKS_BUILD)/flat/$(1); \
   rm -f $(CHECKS_BUILD)/flat/$(1)/*.row; \

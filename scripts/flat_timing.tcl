@@ -196,8 +196,31 @@ if {[llength $kept] || (!$clean && ![info exists single])} {
 report_checks -path_delay max -digits 3
 report_checks -path_delay min -digits 3
 
-set row [format "%-14s %-8s %-18s %9s %10s %9s %10s %11d %s" $level $mode $corner {*}$figures \
-  [llength $unannotated] [expr {[llength $failures] ? "FAIL" : "PASS"}]]
+# Hold of the paths from input ports and of all other paths, each on its own. The port budgets
+# count from the register nearest the mean clock arrival of the registers loaded, which here
+# are the partitions' too, while sign-off and the hand-off constraints count them from the top's
+# own registers. A port path's hold therefore differs between the two by the distance of those
+# reference registers, and a register path's does not, so the views check compares each kind
+# on its own (flow/views.mk).
+set port_hold ""
+foreach path [find_timing_paths -path_delay min -from [all_inputs -no_clocks] -group_path_count 1] {
+  set slack [get_property $path slack]
+  if {$port_hold eq "" || $slack < $port_hold} {
+    set port_hold $slack
+  }
+}
+if {![string is double -strict $port_hold] || abs($port_hold) > 1e20} {
+  fail "no hold paths from input ports"
+}
+set_false_path -from [all_inputs -no_clocks]
+set register_hold [worst_slack -min]
+if {![string is double -strict $register_hold] || abs($register_hold) > 1e20} {
+  fail "no hold paths from registers"
+}
+puts [format "hold from input ports %.3f ns, from registers and macros %.3f ns" $port_hold $register_hold]
+
+set row [format "%-14s %-8s %-18s %9s %10s %9s %10s %10.3f %10.3f %11d %s" $level $mode $corner {*}$figures \
+  $port_hold $register_hold [llength $unannotated] [expr {[llength $failures] ? "FAIL" : "PASS"}]]
 puts $row
 if {[info exists ::env(FLAT_RESULT)]} {
   set file [open $::env(FLAT_RESULT) w]

@@ -265,6 +265,26 @@ timing {
   lassign $figures setup hold
   set row [list $level $mode $corner $setup $hold]
 
+  # The top's hold from input ports and from registers, each on its own, as flat timing gives
+  # them: their port budgets count from different reference registers (flow/views.mk)
+  if {$level eq "surcoat_tdi"} {
+    set port_hold ""
+    foreach path [find_timing_paths -path_delay min -from [all_inputs -no_clocks] -group_path_count 1] {
+      set slack [get_property $path slack]
+      if {$port_hold eq "" || $slack < $port_hold} {
+        set port_hold $slack
+      }
+    }
+    if {![string is double -strict $port_hold] || abs($port_hold) > 1e20} {
+      fail "no hold paths from input ports"
+    }
+    set_false_path -from [all_inputs -no_clocks]
+    set register_hold [worst_slack -min]
+    if {![string is double -strict $register_hold] || abs($register_hold) > 1e20} {
+      fail "no hold paths from registers"
+    }
+  }
+
   # The top's figures with the partition's own, against flat timing of the same mode and corner
   if {$level eq "surcoat_tdi"} {
     set file [open [require $::env(VIEWS_PARTITION_RESULT)]]
@@ -290,20 +310,34 @@ timing {
     if {[lrange $flat 0 2] ne "surcoat_tdi $mode $corner"} {
       fail "flat timing row '$flat'"
     }
-    set flat_setup [lindex $flat 3]
-    set flat_hold [lindex $flat 5]
-    set total_setup [expr {min($setup, $partition_setup)}]
-    set total_hold [expr {min($hold, $partition_hold)}]
-    set setup_off [expr {$total_setup - $flat_setup}]
-    set hold_off [expr {$total_hold - $flat_hold}]
-    foreach {check off tolerance} [list setup $setup_off $::env(VIEWS_SETUP_TOLERANCE) hold $hold_off $::env(VIEWS_HOLD_TOLERANCE)] {
-      if {abs($off) > $tolerance} {
-        lappend failures [format "%s %.3f ns on the views, %.3f ns flat: %+.3f ns, over the tolerance of %.3f ns" \
-          $check [set total_$check] [set flat_$check] $off $tolerance]
+    if {[llength $flat] != 11} {
+      fail "flat timing row '$flat' has [llength $flat] fields, not 11: run make flat-timing again"
+    }
+    lassign [lrange $flat 3 8] flat_setup - - - flat_port_hold flat_register_hold
+    foreach figure {flat_setup flat_port_hold flat_register_hold} {
+      if {![string is double -strict [set $figure]]} {
+        fail "flat timing row '$flat': $figure is not a number"
       }
     }
-    set row [list $level $mode $corner $setup $hold $partition_setup $partition_hold $flat_setup $flat_hold \
-      [format %+.3f $setup_off] [format %+.3f $hold_off]]
+    # Setup of all paths and hold of port paths may differ by the distance of the reference
+    # registers; hold of register paths, the partitions' own among them, may not
+    set total_setup [expr {min($setup, $partition_setup)}]
+    set total_register_hold [expr {min($register_hold, $partition_hold)}]
+    set setup_off [expr {$total_setup - $flat_setup}]
+    set port_hold_off [expr {$port_hold - $flat_port_hold}]
+    set register_hold_off [expr {$total_register_hold - $flat_register_hold}]
+    foreach {check views_figure flat_figure off tolerance} [list \
+      setup $total_setup $flat_setup $setup_off $::env(VIEWS_SETUP_TOLERANCE) \
+      "hold from input ports" $port_hold $flat_port_hold $port_hold_off $::env(VIEWS_SETUP_TOLERANCE) \
+      "hold from registers" $total_register_hold $flat_register_hold $register_hold_off $::env(VIEWS_HOLD_TOLERANCE)] {
+      if {abs($off) > $tolerance} {
+        lappend failures [format "%s %.3f ns on the views, %.3f ns flat: %+.3f ns, over the tolerance of %.3f ns" \
+          $check $views_figure $flat_figure $off $tolerance]
+      }
+    }
+    set row [list $level $mode $corner $setup $hold $partition_setup $partition_hold $flat_setup \
+      [format %.3f $port_hold] $flat_port_hold [format %.3f $register_hold] $flat_register_hold \
+      [format %+.3f $setup_off] [format %+.3f $port_hold_off] [format %+.3f $register_hold_off]]
   }
   lappend row [expr {[llength $failures] ? "FAIL" : "PASS"}]
   puts [join $row " "]
