@@ -5,7 +5,8 @@ Release 1.1 is about power. Sign-off's power figure on the march (two MBIST pass
 corner) was 64.69 mW for ``tdi_slice`` (run 74) and 304.47 mW for ``surcoat_tdi`` (run 75), and
 its goals are now 58.2 and 274.0 mW, 10% under release 1.0. This record covers where the power
 went, the clock trees designed at both levels, the hold margin, two trials on the top's global
-route, the release runs (runs 78 to 93) and the stricter antenna probe of the new top.
+route, the release runs and the views check (runs 78 to 98), and the stricter antenna probe of
+the new top.
 
 **Where the power went.** ``scripts/power_breakdown.py`` sorts sign-off's table of instance
 power by cell class. On release 1.0 the partition's clock buffers drew more than its registers,
@@ -202,11 +203,20 @@ under it at the slow one, where the leaves were chosen for 115 ps. The routed sk
 the clock stage's estimate of 0.165 ns, because a ``buf_2`` leaf feels a detour in its wire more
 than a ``buf_16`` did, but it is still 0.05 ns tighter than release 1.0's.
 
-.. image:: images/tdi_slice_clock_1_1.png
-   :alt: the partition's clock nets after routing, run 89
+The pictures show the clock nets of the routed levels, release 1.0's first (runs 72 and 73) and
+then release 1.1's release run (runs 94 and 95, whose trees equal runs 89 and 90).
 
-.. image:: images/surcoat_tdi_clock_1_1.png
-   :alt: the top's clock nets after routing, run 90
+.. image:: images/tdi_slice_clock_1_0.png
+   :alt: the partition's clock nets after routing, release 1.0, run 72
+
+.. image:: images/tdi_slice_clock.png
+   :alt: the partition's clock nets after routing, release 1.1's release run, run 94
+
+.. image:: images/surcoat_tdi_clock_1_0.png
+   :alt: the top's clock nets after routing, release 1.0, run 73
+
+.. image:: images/surcoat_tdi_clock.png
+   :alt: the top's clock nets after routing, release 1.1's release run, run 95
 
 The top's ``buf_16`` are its trunk nodes, kept from release 1.0. Its skew figures count the top's
 registers of ``clk``. On ``tap_tck`` the top reads 0.334 and 0.127 ns (0.406 and 0.173 ns in
@@ -251,15 +261,61 @@ Runs 89 to 92 are ``make release`` on a clean checkout of commit 8f3838c, starte
    run 90, top        Final: slow setup worst 0.203 ns, fast hold worst 0.097 ns
    run 91, tdi_slice  SIGNOFF PASS tdi_slice: 29 passed (recording the figures)
 
+The top's sign-off was probed with ``signoff run --only slack,electrical,clocks,antenna,power``
+on run 90's layout (run 92) while the release run waited for the partition's sign-off. It read
++0.203 ns of setup and +0.087 ns of hold, 39.66 mW of the top's own power and 0.279 and 0.145 ns
+of register skew, and it failed the electrical check on two counts:
+
+- ``scan_in[5]`` and ``scan_in[9]`` meet their first scan registers with no buffer. The stitch
+  joins a chain's first register straight to its scan input, and in release 1.0 a hold cell
+  stood between on every chain; this time two chains needed none.
+- the reset of the TAP's data register reached 2.626 ns of slew at 15 pins at the slow corner,
+  against 2.507 ns.
+
+The release run was stopped there. The top's last ECO now repairs both faults (commit 4a716a9):
+a buffer at each input port that reaches logic without one, and a ``buf_4`` before the loads of
+a net that are over 95% of the cells' slew limit on the extracted wires. Run 93 ran that stage
+and the final stage again on run 90's patched level. It added the buffer before the 15 reset
+pins and port buffers at ``scan_in[5]`` and ``scan_in[9]``, routed 54 nets again with no antenna
+fault left after two rounds, and the final stage's report shows no pin over its slew limit, with
+setup at +0.203 ns and hold at +0.063 ns at the fast corner.
+
+**The release run of 1.1 (runs 94 to 97).** ``make release`` on a clean checkout of commit
+2822226 with ``build/`` empty started at 12:26 and ended at 15:36 (3 h 10 min). The partition's
+databases came out identical to run 89's at every stage, and the top's to run 90's at its
+detailed route and its patch (``5_2_detail_route``, ``5_4_patch``), compared by checksum; the
+top's last ECO then made run 93's repair.
+
+.. code-block:: text
+
+   run 94, tdi_slice  Final: slow setup worst 0.662 ns, fast hold worst 0.070 ns
+   run 95, top        Global route repaired: slow setup worst -0.800 ns
+   run 95, top        Routed, before ECO: slow setup worst -1.118 ns, total negative -5.500 ns
+   run 95, top        Final: slow setup worst 0.203 ns, fast hold worst 0.063 ns
+   run 96, tdi_slice  SIGNOFF PASS tdi_slice: 29 passed (recording the figures)
+   run 96, tdi_slice  SIGNOFF PASS tdi_slice: 30 passed (release bars)
+   run 97, top        SIGNOFF PASS surcoat_tdi: 30 passed (recording the figures)
+   run 97, top        SIGNOFF PASS surcoat_tdi: 31 passed (release bars)
+   checks             clock report, TopMetal2 and chain flush pass at both levels
+   checks             SCAN FLUSH PASS: 24 chains, 21637 bits checked at the outputs, 20075 registers in chain order
+   flat timing        every mode and corner passes: setup +0.203 ns, hold +0.165 ns slow and +0.051 ns fast
+   final-mbist        FINAL MBIST PASS: 832 checks, also with six injected stuck cells
+   views-check        VIEWS FAIL surcoat_tdi func slow_1p08V_125C: hold 0.263 ns on the views, 0.165 ns flat: +0.098 ns, over the tolerance of 0.030 ns
+   power-imaging      tdi_slice 49.43 mW, surcoat_tdi 232.27 mW
+
+Both levels signed off, met their power goals and passed the release bars, and every project
+check passed but the views check. ``make release`` therefore ended with an error, and release 1.1
+is not made (below).
+
 .. list-table:: Release 1.0 against the release run of 1.1, sign-off's figures
    :header-rows: 1
 
    * - figure
      - ``tdi_slice`` 1.0, run 74
-     - ``tdi_slice`` 1.1, run 91
+     - ``tdi_slice`` 1.1, run 96
      - ``surcoat_tdi`` 1.0, run 75
-     - ``surcoat_tdi`` 1.1, run 90 (probe)
-   * - power on the march (mW)
+     - ``surcoat_tdi`` 1.1, run 97
+   * - power on the march (mW), goals 58.2 and 274.0
      - 64.69
      - 55.87 (-13.6%)
      - 304.47
@@ -268,7 +324,7 @@ Runs 89 to 92 are ``make release`` on a clean checkout of commit 8f3838c, starte
      - 57.64
      - 49.43 (-14.2%)
      - 274.22
-     - not run
+     - 232.27 (-15.3%): 34.55 own and 4 x 49.43
    * - clock power on the march (mW)
      - 13.81
      - 5.28
@@ -278,54 +334,138 @@ Runs 89 to 92 are ``make release`` on a clean checkout of commit 8f3838c, starte
      - +0.393, +0.029
      - +0.716, +0.070
      - +0.138, +0.085
-     - +0.203, +0.087
+     - +0.203, +0.078
+   * - setup slack in shift (ns)
+     - +15.67
+     - +16.09
+     - +12.71
+     - +11.79
    * - port-register skew (ns), clock-pin slew (ps)
      - 0.217, 108
      - 0.103, 89
      - 0.271, 77
-     - 0.140, 110
+     - 0.141, 109
+   * - register skew on ``clk`` (project's clock report), slow and fast (ns)
+     - 0.433, 0.182
+     - 0.383, 0.160
+     - 0.377, 0.163
+     - 0.281, 0.145
    * - standard-cell area (um2), utilization
      - 444,523, 60.0%
      - 392,994, 57.9%
      - 572,365, 77.1%
-     - not read
-   * - IR drop
+     - 504,684, 76.7%
+   * - cells after routing (no SRAMs, diodes or fill)
+     - 16,171
+     - 15,504
+     - 24,645
+     - 23,641
+   * - IR drop, VDD and VSS
      - 0.077%
      - 0.047%
-     - 0.82%
-     - not run
+     - 0.82%, 0.74%
+     - 0.71%, 0.61%
+   * - ``line_cycles``, ``latency_max``
+     - 2,166, 7
+     - 2,166, 7
+     - 2,166, 7
+     - 2,166, 7
 
-The top's figures come from ``signoff run --only slack,electrical,clocks,antenna,power`` on run
-90's layout while the release run waited for the partition's sign-off. That probe failed the
-electrical check on two counts, so run 92 would have failed too:
+The imaging figures come from ``make power-imaging`` after each release run; the top's own share
+is its total less four times the partition's imaging figure. Mutants and coverage read as in
+release 1.0 (the RTL and the bench are the same): 28 of 30 and 18 of 20 in the partition, 27 of
+30 and 20 of 20 at the top, with the same survivors.
 
-- ``scan_in[5]`` and ``scan_in[9]`` meet their first scan registers with no buffer. The stitch
-  joins a chain's first register straight to its scan input, and in release 1.0 a hold cell
-  stood between on every chain; this time two chains needed none.
-- the reset of the TAP's data register reached 2.626 ns of slew at 15 pins at the slow corner,
-  against 2.507 ns.
+.. list-table:: Power by cell class on the march, release 1.1 (mW)
+   :header-rows: 1
 
-The top's power in the probe counted the partitions at nothing, since the partition's sign-off
-had not finished, so the total above adds four times run 91's figure. The release run was
-stopped there, and release 1.1 is not made.
+   * - class
+     - ``tdi_slice``, run 96
+     - ``surcoat_tdi`` own cells, run 97
+   * - SRAMs
+     - 37.34 (4)
+     - 28.00 (3)
+   * - clock buffers
+     - 5.23 (228 ``buf_8``, 284 ``buf_4``, 633 ``buf_2``, 1 ``buf_16``)
+     - 5.23 (457 ``buf_8``, 450 ``buf_4``, 700 ``buf_2``, 25 ``buf_16``)
+   * - clock dummy loads
+     - 0
+     - 0
+   * - registers and latches
+     - 10.87 (3,961)
+     - 5.57 (4,518)
+   * - data buffers and inverters
+     - 1.47
+     - 0.64
+   * - logic
+     - 0.72
+     - 0.08
+   * - hold delay cells
+     - 0.20 (1,838)
+     - 0.04 (2,015)
+   * - clock gates
+     - 0.05 (30)
+     - 0.09 (51)
+   * - total
+     - 55.87
+     - 39.66, and 4 x 55.87 for the partitions: 263.14
 
-The top's last ECO now repairs both faults (commit 4a716a9): a buffer at each input port that
-reaches logic without one, and a ``buf_4`` before the loads of a net that are over 95% of the
-cells' slew limit on the extracted wires. Run 93 ran that stage and the final stage again on
-run 90's patched level. It added the buffer before the 15 reset pins and port buffers at
-``scan_in[5]`` and ``scan_in[9]``, routed 54 nets again with no antenna fault left after two
-rounds, and the final stage's report shows no pin over its slew limit, with setup at +0.203 ns
-and hold at +0.063 ns at the fast corner. Sign-off was not run on run 93.
+``scripts/power_breakdown.py`` counts a cell as a clock buffer by its name, so the top's counts
+here include the buffers of its trunks and taps and differ a little from the tree counts above,
+which ``scripts/clock_tree_stats.tcl`` takes by tracing the nets. The clock buffers' power fell
+from 13.76 to 5.23 mW in the partition (with the dummy loads) and from 11.24 to 5.23 mW at the
+top; the registers' power, almost all of it in their clock pins, stayed where it was.
 
-**Antenna probe.** The stricter copy of the kit's antenna deck was started on run 90's GDS and
-was stopped unfinished with the release run, so the new top is not probed.
+**The views check (run 98).** The views check times the top on the partition's Liberty view with
+the hand-off constraints, and the partition's own paths on its netlist, and compares the worse
+of the two with flat timing. Flat timing counts the port budgets from the register nearest the
+mean clock arrival of all registers, the partitions' too, while the hand-off constraints, like
+sign-off, count them from the top's own registers, so a port path reads differently in the two.
+The check allowed for that in setup (0.45 ns) but compared hold over all paths within 0.03 ns,
+since on release 1.0's layouts no port path set the hold. On run 95 one does: ``scan_in[5]``,
+through the port buffer that the last ECO gave it, to ``u_mbist_engine.dout_capture[43]`` reads
+0.165 ns of hold in flat timing at the slow corner, where the hand-off constraints read 0.263 ns:
+the port's budget starts from a clock arrival of 3.731 ns in flat timing and of 3.830 ns under
+the hand-off constraints, against the same capture at 4.192 ns.
 
-**What was not done.** Release 1.1 is not made: the fix of the top's two electrical faults needs
-a new release run. The imaging power of the top, its IR drop, the project's checks, the
-final-netlist MBIST bench and the views were not run on the new layouts. The partition's ECO
-repairs antennas only where it routes again, and a level that its repair leaves alone keeps
+The check now compares hold apart for paths from input ports, with the setup tolerance, and for
+all other paths, within 0.03 ns; flat timing writes both figures (commit c19ba3d). Run 98
+ran flat timing and the views check again on the release run's build with that check:
+
+.. code-block:: text
+
+   mode, corner     port hold: views  flat   diff      register hold: views  flat   diff
+   func slow                   0.263  0.165  +0.098                   0.263  0.264  -0.001
+   func fast                   0.078  0.051  +0.027                   0.070  0.069  +0.001
+   shift slow                  0.260  0.165  +0.095                   0.263  0.263  +0.000
+   shift fast                  0.078  0.051  +0.027                   0.070  0.069  +0.001
+
+Every session passes, capture and mbist as func. The check's own test now also raises flat
+timing's register-path hold by 0.1 ns, and gives it a row from before the change, and the
+check fails on both (``make views-selftest``). The run's failure stays on record as run 97's
+views check; release 1.1 needs a release run of a checkout with the new check.
+
+**Antenna probe.** The stricter copy of the kit's antenna deck ran on the release run's top GDS
+(run 95, about 25 minutes with four threads), and before that on run 90's, as a probe outside the
+flow. Both give the same single place, and nothing in the top's own cells: one gate inside
+``u_sram0``'s macro in each partition, at (393.2, 1,039.7 to 1,042.3 um) in the partition's
+coordinates, with a cumulative ratio of 239.8 against 200 from Metal4 up. Its two poly shapes
+make 0.20085 um2, the gate area that the SRAM's LEF gives for ``A_CLK`` and ``A_BIST_CLK``. The
+net is the SRAM's clock, ``clknet_leaf_2_clk``: a ``buf_8`` of the tree 245 um to the east
+drives both clock pins and two alignment buffers, and the router took the SRAM's side of it 246
+um along Metal3 and 55 um down Metal4, joining the driver's side only through a 1 um jog on
+Metal5. Up to Metal4, therefore, about 48 um2 of metal (the ratio times the gate area) hang on
+that gate with no diffusion joined. The stricter copy differs from the kit's deck in just this:
+it counts a diode or a driver only from the layer that joins it, where the kit's deck counts it
+on every layer. Sign-off's antenna check and the flow's repair pass the net. The probe of run 67,
+whose partition release 1.0 kept, found 252.5 at another gate inside ``u_sram3`` and 215.5
+inside a realignment SRAM at the top; the second is gone. A diode beside each SRAM clock pin, or
+a leaf buffer beside the SRAM, would clear the marker; neither is in this flow.
+
+**What was not done.** Release 1.1 is not made: runs 94 to 97 met every target of the release
+but the views check, whose fix needs a new ``make release`` on a clean checkout. The partition's
+ECO repairs antennas only where it routes again, and a level that its repair leaves alone keeps
 whatever the detailed route left (run 88 kept one net at a ratio of 283 against 200). The RTL
 clock gating of the datapath registers, worth an estimated 7 mW a partition on the march, was
-not tried. The trials of the tree were judged at the clock
-tree stage on placement parasitics, and only runs 79 and 80 and the release runs were taken to
-the final stage.
+not tried. The trials of the tree were judged at the clock tree stage on placement parasitics,
+and only runs 79 and 80 and the release runs were taken to the final stage.

@@ -105,6 +105,11 @@ run   level        stage reached                commit               WNS (ns)   
 91    tdi_slice    sign-off of run 89           8f3838c              +0.716      0             +0.070      0          392,994
 92    surcoat_tdi  sign-off of run 90, probe    8f3838c              +0.203      0             +0.087      not run    not read
 93    surcoat_tdi  run 90's last ECO again      4a716a9              +0.203      0             +0.063      0          not read
+94    tdi_slice    final, release run           2822226              +0.662      0             +0.070      0          392,994
+95    surcoat_tdi  final, release run           2822226              +0.203      0             +0.063      0          504,684
+96    tdi_slice    sign-off of run 94, release  2822226              +0.716      0             +0.070      0          392,994
+97    surcoat_tdi  sign-off of run 95, release  2822226              +0.203      0             +0.078      0          504,684
+98    surcoat_tdi  flat timing, views check     after 2822226        as 97       0             as 97       0          as 95
 ====  ===========  ===========================  ===================  ==========  ============  ==========  =========  ============
 
 From run 23 on, the area column is the standard-cell area of the final level (clock trees,
@@ -122,7 +127,11 @@ placement parasitics (``r21_clock_tree_power.rst``). Run 80 is run 79 with
 and 88 were release runs stopped on the partition's electrical faults, run 92 is sign-off's
 slack, electrical, clocks, antenna and power checks on run 90's layout, which failed electrical,
 and the release run of runs 89 to 92 was stopped there. Run 93 ran the top's last ECO and final
-stage again on run 90's patched level, with the repair of those faults.
+stage again on run 90's patched level, with the repair of those faults. Runs 94 to 97 are
+``make release`` on a clean checkout of commit 2822226: both levels signed off and passed the
+release bars, and the project's views check failed. Run 98 is flat timing and the views check
+again on that build, with the check that compares the hold of port paths and of register paths
+apart (``r21_clock_tree_power.rst``).
 
 Runs 70 and 71 were clean checkouts of the same commit, built side by side. Their partitions
 differed from the clock tree on, and both were stopped in the top's detailed route once the
@@ -177,12 +186,12 @@ Records of the runs that decided something:
   checkouts differed and the fix, the release run from a clean checkout with a second clean
   rebuild beside it, and top mutant 21 (runs 70 to 77).
 - ``r21_clock_tree_power.rst``: where release 1.0's power went, the clock trees designed for
-  power at both levels, the hold margin, two trials on the top's global route, and the release
-  runs of 1.1 (runs 78 to 93).
+  power at both levels, the hold margin, two trials on the top's global route, the release
+  runs of 1.1, the stricter antenna probe of the new top and the views check (runs 78 to 98).
 
 The placed pictures in ``images/`` are of runs 5 and 6. The final layout and clock pictures
-are of the release run's layouts, runs 72 and 73 (``make images``); the partition's equals
-run 55's. The clock pictures ending in ``_1_1`` are of runs 89 and 90.
+are of runs 94 and 95 (``make images``). The clock pictures ending in ``_1_0`` are of release
+1.0's layouts, runs 72 and 73.
 
 ``signoff.csv`` holds the main figures of the release run's sign-off of both levels (runs 74
 and 75), written by ``signoff run --record`` ahead of the runs at the release bars.

@@ -2,9 +2,9 @@
 
 SURCOAT-TDI is the digital time-delay-integration engine of a four-band CMOS satellite imager, in IHP SG13G2 at 105 MHz. It adds the eight TDI stage samples of every ground line into 16-bit sums, delays the leading bands so that all four bands of a line leave together, shifts each band cross-track by its sub-pixel fraction and sends the co-registered lines to the serializer. Four copies of the hardened partition `tdi_slice` (four 1024x64 SRAMs each) sit under the top `surcoat_tdi` (three more SRAMs, the row sequencer, realignment, interpolation, output, the configuration ring node and the TAP).
 
-![surcoat_tdi after routing, run 73: the four partitions along the north edge, the three realignment SRAMs and the top's logic in the strip below](runs/images/surcoat_tdi_final.png)
+![surcoat_tdi after routing, run 95: the four partitions along the north edge, the three realignment SRAMs and the top's logic in the strip below](runs/images/surcoat_tdi_final.png)
 
-This is release 1.0. Its figures come from one run of `make release` on a clean checkout of commit 304d296 with `build/` empty (runs 72 to 75, 3 h 48 min wall time), and between that commit and the release commit b75152b only records changed: `runs/signoff.csv` as that run wrote it, the README, `doc/` and `runs/`. The flow has changed since, towards release 1.1 (below). Both levels end in `SIGNOFF PASS` and pass sign-off's release bars, where nothing may be open:
+This is release 1.0. Its figures come from one run of `make release` on a clean checkout of commit 304d296 with `build/` empty (runs 72 to 75, 3 h 48 min wall time), and between that commit and the release commit b75152b only records changed: `runs/signoff.csv` as that run wrote it, the README, `doc/` and `runs/`. The flow has changed since, towards release 1.1 (below). A clean checkout of commit b75152b, taken on 2026-12-27, still passes sign-off's lock, design and bench checks of `tdi_slice`; it was not rebuilt. Both levels end in `SIGNOFF PASS` and pass sign-off's release bars, where nothing may be open:
 
 - `SIGNOFF PASS tdi_slice: 30 passed` at the release bars, after `SIGNOFF PASS tdi_slice: 29 passed` in the run that recorded the figures;
 - `SIGNOFF PASS surcoat_tdi: 31 passed` at the release bars, after `SIGNOFF PASS surcoat_tdi: 30 passed` in the run that recorded the figures.
@@ -13,23 +13,37 @@ The release bars add the comparison of every figure with the record. At this siz
 
 Setup and hold are met in every mode at every corner, and so are port-register skew, every slew, load and fanout limit, IR, DRC, LVS, equivalence, the testbench on RTL and gate-level simulation of both netlists. The project's own checks pass at both levels: clock skew at both corners, TopMetal2 spacing, the chain flush through every chain, flat timing across the hierarchy, MBIST and the TAP simulated on the final netlists with no RTL, and the hand-off views with their timing check. Nothing is left in `signoff/pending`. A second clean checkout of the same commit, built beside it, gave identical databases at every stage of both levels and also ends in `SIGNOFF PASS` at both levels (runs 76 and 77). `runs/signoff.csv` holds the release run's figures, written by `signoff run --record`. Still open: top mutant 21 has neither a test nor a proof, and the staging-queue bound is seen in the bench only indirectly (see Known weaknesses).
 
-Release 1.1, which is to cut power by at least 10% at both levels with the same bench, targets and margins, is not made yet. Its flow differs from release 1.0's in the clock trees, which are designed for power at both levels, in the ties of the SRAM pins, and in two ECO steps. A `make release` of those changes on a clean checkout of commit 8f3838c (runs 89 to 92) signed off the partition under its power goal, and the top's flow closed timing, but a probe of the top's sign-off found two electrical faults, and the run was stopped before the top's own sign-off. The top's last ECO now repairs both (commit 4a716a9, run 93 on run 90's patched level), which needs a new release run. The table sets release 1.0 beside that run. `runs/r21_clock_tree_power.rst` records the power breakdown, the trees, the trials and the failed runs before it.
+Release 1.1, which is to cut power by at least 10% at both levels with the same bench, targets and margins, is not made yet. Its flow differs from release 1.0's in the clock trees, which are designed for power at both levels, in the ties of the SRAM pins, and in ECO steps that repair slew at the SRAM inputs and at the top's loads and input ports. A `make release` of commit 2822226 on a clean checkout with `build/` empty (runs 94 to 97, 3 h 10 min) signed off both levels under their power goals and passed the release bars:
 
-| figure | release 1.0 | release 1.1 candidate |
+- `SIGNOFF PASS tdi_slice: 29 passed` in the run that recorded the figures, and `SIGNOFF PASS tdi_slice: 30 passed` at the release bars (run 96);
+- `SIGNOFF PASS surcoat_tdi: 30 passed` in the run that recorded the figures, and `SIGNOFF PASS surcoat_tdi: 31 passed` at the release bars (run 97).
+
+The project's clock report, TopMetal2 check, chain flush, flat timing, final-netlist MBIST bench and imaging power passed after it, but the views check failed, so `make release` ended with an error: a port path (`scan_in[5]` through the port buffer that the top's last ECO now adds) set the flat hold at the slow corner, 0.165 ns against 0.263 ns on the views, where the check compared hold over all paths within 0.03 ns. Its port budget counts from a different reference register in flat timing than in the hand-off constraints, as setup's already did. The check now compares the hold of port paths and of register paths apart (commit c19ba3d), and on the same build it passes in every mode and corner, register-path hold within 0.001 ns (run 98). Release 1.1 needs a new release run of a checkout with that check. The table sets release 1.0 beside runs 94 to 98; `runs/r21_clock_tree_power.rst` records the power breakdown before and after, the trees, the trials and the runs.
+
+| figure | release 1.0 | release 1.1 release run |
 |---|---|---|
-| `tdi_slice` power on the march, goal 58.2 mW | 64.69 mW (run 74) | 55.87 mW, -13.6% (run 91) |
-| `tdi_slice` power in imaging | 57.64 mW (run 74's layout) | 49.43 mW, -14.2% (run 89's layout) |
-| `surcoat_tdi` power on the march, goal 274.0 mW | 304.47 mW (run 75) | 263.14 mW, -13.6%, the top's 39.66 mW and four partitions at run 91's figure (run 90, probe) |
-| `surcoat_tdi` power in imaging | 274.22 mW (run 75's layout) | not run |
-| clock power on the march, partition and top's own | 13.81 and 11.35 mW (runs 74, 75) | 5.28 and 5.34 mW (run 91, run 90 probe) |
-| setup and hold slack, partition | +0.393 and +0.029 ns (run 74) | +0.716 and +0.070 ns (run 91) |
-| setup and hold slack, top | +0.138 and +0.085 ns (run 75) | +0.203 and +0.087 ns (run 90 probe) |
-| register skew, project's clock report, slow and fast | partition 0.433 and 0.182 ns, top 0.377 and 0.163 ns (runs 74, 75) | partition 0.383 and 0.160 ns (run 91), top 0.279 and 0.145 ns (run 90 probe) |
-| clock-pin slew, typical | partition 108 ps, top 77 ps (runs 74, 75) | partition 89 ps (run 91), top 110 ps (run 90 probe) |
-| sign-off | `SIGNOFF PASS` at both levels, and at the release bars (runs 74, 75) | partition `SIGNOFF PASS tdi_slice: 29 passed` (run 91); the top's probe failed the electrical check: two scan inputs without a port buffer, and 2.626 ns of slew at the TAP's reset against 2.507 ns (run 90 probe) |
-| cells after routing, partition and top | 16,171 and 24,645 (runs 72, 73) | 15,504 and 23,638 (runs 89, 90) |
+| `tdi_slice` power on the march, goal 58.2 mW | 64.69 mW (run 74) | 55.87 mW, -13.6% (run 96) |
+| `tdi_slice` power in imaging | 57.64 mW (run 74's layout) | 49.43 mW, -14.2% (run 94's layout) |
+| `surcoat_tdi` power on the march, goal 274.0 mW | 304.47 mW (run 75) | 263.14 mW, -13.6% (run 97) |
+| `surcoat_tdi` power in imaging | 274.22 mW (run 75's layout) | 232.27 mW, -15.3% (run 95's layout) |
+| clock buffers' power on the march, partition and top's own | 13.76 and 11.24 mW, dummy loads in (runs 74, 75) | 5.23 and 5.23 mW (runs 96, 97) |
+| setup and hold slack, partition | +0.393 and +0.029 ns (run 74) | +0.716 and +0.070 ns (run 96) |
+| setup and hold slack, top | +0.138 and +0.085 ns (run 75) | +0.203 and +0.078 ns (run 97) |
+| setup slack in shift, partition and top | +15.67 and +12.71 ns (runs 74, 75) | +16.09 and +11.79 ns (runs 96, 97) |
+| flat timing across the hierarchy, worst setup and hold | +0.138 and +0.038 ns (run 75's layouts) | +0.203 and +0.051 ns (runs 94, 95; run 98) |
+| port-register skew and clock-pin slew, partition and top | 0.217 ns, 108 ps and 0.271 ns, 77 ps (runs 74, 75) | 0.103 ns, 89 ps and 0.141 ns, 109 ps (runs 96, 97) |
+| register skew, project's clock report, slow and fast | partition 0.433 and 0.182 ns, top 0.377 and 0.163 ns (runs 74, 75) | partition 0.383 and 0.160 ns, top 0.281 and 0.145 ns (runs 94, 95) |
+| IR drop, partition and top (VDD, VSS) | 0.077%; 0.82% and 0.74% (runs 74, 75) | 0.047%; 0.71% and 0.61% (runs 96, 97) |
+| standard-cell area and utilization, partition and top | 444,523 um2, 60.0%; 572,365 um2, 77.1% (runs 74, 75) | 392,994 um2, 57.9%; 504,684 um2, 76.7% (runs 96, 97) |
+| cells after routing, partition and top | 16,171 and 24,645 (runs 72, 73) | 15,504 and 23,641 (runs 94, 95) |
+| `line_cycles` and `latency_max` | 2,166 and 7 (runs 74, 75) | 2,166 and 7 (runs 96, 97) |
+| mutants caught, partition and top | 28 of 30 and 18 of 20; 27 of 30 and 20 of 20 (runs 74, 75) | the same, with the same survivors (runs 96, 97) |
+| chain flush, final-netlist MBIST and TAP bench | pass: 24 chains, 21,637 bits; 832 checks (runs 74, 75) | pass: the same counts (runs 94, 95) |
+| views check | pass (runs 72, 73) | failed on the hold of a port path (runs 94, 95); passes with the check of commit c19ba3d (run 98) |
+| sign-off | `SIGNOFF PASS` at both levels, and at the release bars (runs 74, 75) | `SIGNOFF PASS` at both levels, and at the release bars (runs 96, 97) |
+| stricter antenna probe (outside sign-off) | run 67's GDS: 252.5 inside a partition SRAM, 215.5 inside a top SRAM | run 95's GDS: 239.8 at the clock gate of `u_sram0` in the partition, nothing at the top |
 
-`runs/signoff.csv` still holds release 1.0's figures, and the Targets table below is release 1.0's.
+`runs/signoff.csv` still holds release 1.0's figures, and the Targets table below is release 1.0's. Every figure of the 1.1 column comes from `build/` of that release run.
 
 The RTL is frozen at commit 09c5f53. Later RTL changes need a reason from a report, a review or a failing test, named in the commit message. One has been made since: commit 9a951bc gives each interpolator its own copy of the interpolator control, for the setup misses of run 29.
 
@@ -63,12 +77,12 @@ The top's clock tree is our own (`flow/scripts/surcoat_tdi/clock_tree.tcl`, desi
 ## Known weaknesses
 
 - Stages repeat exactly only in the same environment. OpenROAD visits some objects in pointer order, so the flow runs it with address randomization off and with the variables that vary between calls left out (`flow/openroad.sh`). Two clean checkouts in folders of the same path length then gave identical databases at every stage (runs 72, 73 and 76), but runs made from other folders gave the partition's clock-tree stage in another database order, which the router then follows (`runs/r20_repeatable_stages_and_release.rst`). Sign-off passes either way; a rebuild elsewhere is not promised to be bit-identical.
-- The global route estimate still misses the routed top by about 0.9 ns of setup (run 73: -0.190 against -1.118 ns), from long nets behind weak drivers and from the antenna diodes; the ECO and the patch repair it, and the patch's rounds now move setup by at most 0.009 ns once routed.
+- The global route estimate still misses the routed top: by about 0.9 ns of setup in release 1.0 (run 73: -0.190 against -1.118 ns), and by 0.32 ns with 1.1's trees (run 95: -0.800 against -1.118 ns), from long nets behind weak drivers and from the antenna diodes; the ECO and the patch repair it. The two fixes that the records named, a setup margin in the global route's repair and the diodes placed before it, were tried and not kept (runs 83, 84).
 - Top mutant 21 (`u_interp_control.idle` in `output_idle`) has neither a test that kills it nor a proof. It shows only if a partition delivers one of a round's last groups late, which no run has shown, and a proof would need the partitions' drain rate, which the specification does not state (`runs/r20_repeatable_stages_and_release.rst`). The staging-queue bound is checked in the bench only indirectly, through the write-back assertion and the LATENCY reading, and proven by a lemma.
-- The clock report's margins at the top are 0.123 ns on `clk` and 0.094 ns on `tap_tck` at the slow corner after routing.
-- A probe with the stricter copy of the kit's antenna deck, which sign-off does not run, flagged two gates inside SRAM macros on run 67's GDS: a cumulative ratio of 252.5 against 200 at (1,465.8, 299.9 um) in the partition's own coordinates, inside `u_sram3`, and 215.5 inside one realignment SRAM at the top. The partition of the release is identical to run 67's partition (run 55). The release's top was not probed.
+- The clock report's margins at the top are 0.123 ns on `clk` and 0.094 ns on `tap_tck` at the slow corner after routing in release 1.0, and 0.219 and 0.166 ns in 1.1's release run (run 95).
+- A probe with the stricter copy of the kit's antenna deck, which sign-off does not run, flags one gate on the release run's top GDS (run 95): the clock gate behind `A_CLK` inside `u_sram0` of each partition, with a cumulative ratio of 239.8 against 200. The SRAM's side of its clock net runs 246 um on Metal3 and joins the driving `buf_8` only through Metal5, and the stricter copy counts the driver only from that layer; sign-off's antenna check passes it. A diode beside each SRAM clock pin would clear it and is not in the flow. On run 67's GDS (release 1.0's partition) the probe had flagged 252.5 at another gate inside `u_sram3`, and 215.5 inside a realignment SRAM at the top, which is gone in run 95.
 - The final-netlist MBIST bench is zero-delay and 2-state, with cell functions from Liberty, and the full 1,023 passes were not simulated.
-- The release 1.1 build (runs 89 and 90) is not signed off at the top. A probe of sign-off on run 90's layout failed its electrical check: `scan_in[5]` and `scan_in[9]` reach their first scan registers with no buffer, since the stitch joins a chain's first register straight to its scan input and only a hold cell stood between in release 1.0, and the reset of the TAP's data register reaches 2.626 ns of slew at 15 pins against 2.507 ns at the slow corner. The top's last ECO now adds a port buffer at each input that reaches logic and a buffer before loads near their slew limit; run 93 showed no slew violator in the flow's report after it, but sign-off was not run on it. The top's imaging power, IR drop, the project's checks, the final-netlist MBIST bench and the views were not run on the new layouts, and the stricter antenna probe of the new top was stopped unfinished.
+- Release 1.1's release run (runs 94 to 97) ended with an error on the views check, and release 1.1 is not made. The check compared hold over all paths within 0.03 ns, which a port path now breaks on its reference register alone; its fix (commit c19ba3d) passed on the same build (run 98), but no release run has been made with it.
 - The partition's ECO repairs antennas only where it routes the level again; where its repair changes nothing the level keeps what the detailed route left (run 88 kept one net at a ratio of 283 against 200).
 
 ## Using the repository
@@ -85,7 +99,7 @@ The top's clock tree is our own (`flow/scripts/surcoat_tdi/clock_tree.tcl`, desi
 | `make scan` | the chain files (the partition's from its stitched database, the top's from its final one) and the chain flush |
 | `make final-mbist`, `make final-mbist-selftest` | MBIST and the TAP simulated on the final netlists of both levels with no RTL, and the bench seen to fail on a wrong address and a wrong IDCODE (in CI on the synthesized netlists) |
 | `make mutant-proofs` | the SBY proofs that six surviving mutants change no output, each also run on a change that must fail it |
-| `make views`, `make views-check`, `make views-selftest` | the hand-off views of both levels with their manifest in `build/views/`, their timing against flat timing and the LEFs read back, and the check seen to fail on damaged views |
+| `make views`, `make views-check`, `make views-selftest` | the hand-off views of both levels with their manifest in `build/views/`, their timing against flat timing (setup, hold of port paths and hold of register paths, each with its tolerance) and the LEFs read back, and the check seen to fail on damaged views and on a damaged flat timing row |
 | `make images` | layout and clock-tree pictures of both final levels |
 | `make power-imaging`, `make power-table` | sign-off's power check of both final levels in the fullest imaging window (`signoff/LEVEL.imaging.toml`, each partition copy at its own imaging figure), and the march and imaging figures side by side; a step of `make signoff` |
 | `make model` | the two protocol models (outside CI) |
