@@ -7,8 +7,8 @@ four placed copies of the hardened partition ``tdi_slice``. These notes say what
 chip integration must provide and what it receives. The rules and figures they
 rely on are given in *SURCOAT-TDI design specification* and *SURCOAT-TDI ports
 and registers*, and we cite them by section rather than repeat them. Figures
-from the layout are those of the signed-off top of run 67 and partition of run
-55.
+from the layout are those of release 1.1, the top of run 100 and the partition
+of run 99, where no other run is named.
 
 
 Supply
@@ -17,7 +17,7 @@ Supply
 The block is 7,659.84 x 1,992.06 um. Supply enters at six taps per rail, three
 on the north edge and three on the south, each a 10 x 8 um TopMetal2 pin at the
 end of a channel between two partitions. These pins are the block's only supply
-pins. The table gives the tap centres from the final database of run 67, with
+pins. The table gives the tap centres from the final database of run 100, with
 the origin at the south-west corner of the die.
 
 .. list-table::
@@ -52,11 +52,12 @@ TopMetal2. The two taps of a channel are only 4.88 um apart. Where the chip's
 feed lines to them run side by side for over 50 um and either is wider than 5
 um, they must be spread to 5 um apart (the kit's TM2.bR).
 
-The march is the heavier of the two workloads. The top's sign-off reads 304.4 mW
-for it (run 69), which is 254 mA a rail at 1.2 V, or 42 mA a tap on average,
-and 53 mA a tap at the 1.25 times that the IR-drop limit is counted at. The
-block's own drop is measured from its taps (0.82% on VDD and 0.74% on VSS at the
-top, 0.077% in a partition, runs 63 and 69), so the chip's drop up to the taps
+The march is the heavier of the two workloads. The top's sign-off reads 263.1 mW
+for it (run 102), which is 219 mA a rail at 1.2 V, or 37 mA a tap on average,
+and 46 mA a tap at the 1.25 times that the IR-drop limit is counted at. In the
+fullest imaging window it draws 232.3 mW (``make power-imaging`` after run 102).
+The block's own drop is measured from its taps (0.71% on VDD and 0.61% on VSS at
+the top, 0.047% in a partition, runs 101 and 102), so the chip's drop up to the taps
 adds to it. The IR-drop budget and its split between the levels are in design
 specification, section IR drop.
 
@@ -85,11 +86,11 @@ Clocks and resets
      - may be stopped at any time, also during a march
 
 The three clocks are asynchronous to each other. At the slow corner ``clk``
-reaches the top's registers 3.76 to 4.17 ns after its pin, 3.97 ns on average,
-and the partitions' ``clk`` pins at 1.77 to 1.96 ns. ``ring_clk`` reaches its
-registers at 1.08 ns and ``tap_tck`` at 3.89 ns on average. At the fast corner
-the top's registers see ``clk`` at 1.58 to 1.75 ns (``make checks-surcoat_tdi``
-on run 67). Each clock is carried along the strip by a trunk of our own, whose
+reaches the top's registers 3.79 to 4.09 ns after its pin, 3.94 ns on average,
+and the partitions' ``clk`` pins at 1.77 to 1.95 ns. ``ring_clk`` reaches its
+registers at 0.98 ns and ``tap_tck`` at 3.83 ns on average. At the fast corner
+the top's registers see ``clk`` at 1.54 to 1.69 ns (``make checks-surcoat_tdi``
+on run 100). Each clock is carried along the strip by a trunk of our own, whose
 taps feed the partitions' clock pins and the regions of the top's logic
 (design specification, section Clock tree).
 
@@ -234,9 +235,9 @@ The ``clk`` ports are counted from the mean arrival of ``clk`` at the block's
 registers, about 4.0 ns after the pin at the slow corner, and not from the pin.
 The chip must therefore clock the column ADCs and the serializer near that
 arrival, or time them with the Liberty views, whose arcs are referred to the
-``clk`` pin and carry the insertion delay. In the views of run 67, for example,
-``adc0_data[0]`` has a setup of -2.48 ns and a hold of 2.56 ns at the slow
-corner (1.17 ns hold at the fast corner), and ``out_valid`` changes 4.71 to 6.02
+``clk`` pin and carry the insertion delay. In the views of run 100, for example,
+``adc0_data[0]`` has a setup of -2.31 ns and a hold of 2.43 ns at the slow
+corner (1.03 ns hold at the fast corner), and ``out_valid`` changes 4.51 to 5.86
 ns after the ``clk`` edge at the slow corner, depending on its load.
 
 ``test_mode`` and ``scan_en`` are constants in every mode (0 in ``func`` and
@@ -383,8 +384,8 @@ start of chain 0 of the top reads:
 .. code-block:: text
 
    chain 0 in scan_in[0] out scan_out[0] length 837
-     scan u_config_regs.u_req_sync.stage1$_DFF_PN0_
-     scan u_config_regs.u_req_sync.q$_DFF_PN0_
+     scan u_config_regs.lines_value[14]$_DFFE_PN0P_
+     scan u_config_regs.lines_value[12]$_DFFE_PN0P_
 
 Further on, the same chain passes the latch before the ring node's registers,
 those registers, and the latch before the partition:
@@ -457,7 +458,10 @@ registers, and the hand-off SDC does the same. On the signed-off layouts of runs
 timing the netlist, the partitions' Liberty views, the SPEF and this SDC gave the top's sign-off
 figures to within 1 ps. Flat timing counts the partitions' registers in the mean as well, so
 its port paths are timed against a register that ``clk`` reached 0.417 ns earlier at the slow
-corner (0.148 ns at the fast one) on those layouts.
+corner (0.148 ns at the fast one) on those layouts. On release 1.1's layouts (runs 99 and 100)
+the views give the top's sign-off setup and hold, +0.235 and +0.111 ns, and a port path from
+``scan_in[5]`` reads 0.092 ns less hold at the slow corner in flat timing than under the
+hand-off constraints, while the hold of register paths agrees within 0.006 ns.
 
 ``make views-check`` reads every view back and compares this timing with flat timing, and
 ``make views-selftest`` shows that it fails on a damaged view.

@@ -5,8 +5,8 @@ Release 1.1 is about power. Sign-off's power figure on the march (two MBIST pass
 corner) was 64.69 mW for ``tdi_slice`` (run 74) and 304.47 mW for ``surcoat_tdi`` (run 75), and
 its goals are now 58.2 and 274.0 mW, 10% under release 1.0. This record covers where the power
 went, the clock trees designed at both levels, the hold margin, two trials on the top's global
-route, the release runs and the views check (runs 78 to 98), and the stricter antenna probe of
-the new top.
+route, the release runs, the views check, release 1.1 itself and a rebuild of release 1.0 (runs
+78 to 106), and the stricter antenna probe of the new top.
 
 **Where the power went.** ``scripts/power_breakdown.py`` sorts sign-off's table of instance
 power by cell class. On release 1.0 the partition's clock buffers drew more than its registers,
@@ -152,14 +152,14 @@ level from the port down, on sign-off's extracted parasitics.
 
    * - figure
      - ``tdi_slice`` 1.0, run 74
-     - ``tdi_slice`` 1.1, run 91
+     - ``tdi_slice`` 1.1, run 101
      - ``surcoat_tdi`` 1.0, run 75
-     - ``surcoat_tdi`` 1.1, run 90 (probe)
+     - ``surcoat_tdi`` 1.1, run 102
    * - clock buffers
      - 1,300 ``buf_16``
      - 228 ``buf_8``, 284 ``buf_4``, 633 ``buf_2``, 1 ``buf_16``
      - 1,802 ``buf_16``, 57 ``buf_8``, 305 ``buf_2``
-     - 458 ``buf_8``, 441 ``buf_4``, 694 ``buf_2``, 32 ``buf_16``
+     - 459 ``buf_8``, 442 ``buf_4``, 693 ``buf_2``, 32 ``buf_16``
    * - dummy loads on the clock nets
      - 260
      - 0
@@ -169,32 +169,32 @@ level from the port down, on sign-off's extracted parasitics.
      - 13 to 19
      - 10 to 16
      - 21 to 30
-     - 20 to 30
+     - 20 to 29
    * - clock net capacitance, typical (wire and pins)
      - 58.87 pF (22.33 and 36.54)
-     - 38.14 pF (21.38 and 16.77)
+     - 38.13 pF (21.36 and 16.76)
      - 95.25 pF (47.85 and 47.40)
-     - 63.55 pF (41.38 and 22.17)
+     - 63.19 pF (41.17 and 22.02)
    * - register clock-pin slew, typical, max and mean
      - 108 and 23 ps
-     - 90 and 58 ps
+     - 88 and 58 ps
      - 77 and 25 ps
-     - 110 and 62 ps
+     - 102 and 62 ps
    * - the same at the slow corner
      - 151 and 36 ps
-     - 147 and 91 ps
+     - 145 and 91 ps
      - 103 and 39 ps
-     - 169 and 99 ps
+     - 164 and 99 ps
    * - register skew (project's clock report), slow and fast
      - 0.433 and 0.182 ns
-     - 0.383 and 0.160 ns
+     - 0.384 and 0.158 ns
      - 0.377 and 0.163 ns
-     - 0.279 and 0.145 ns
+     - 0.301 and 0.154 ns
    * - clock gates' spread, slow and fast
      - 1.014 and 0.451 ns
-     - 0.686 and 0.284 ns
+     - 0.690 and 0.285 ns
      - 1.081 and 0.429 ns
-     - 0.518 and 0.206 ns
+     - 0.564 and 0.237 ns
 
 The partition's tree now has fewer buffers, and smaller ones, with three levels fewer, and a
 third less capacitance: the buffer inputs that the ``buf_16`` put on the tree are gone. The
@@ -203,24 +203,26 @@ under it at the slow one, where the leaves were chosen for 115 ps. The routed sk
 the clock stage's estimate of 0.165 ns, because a ``buf_2`` leaf feels a detour in its wire more
 than a ``buf_16`` did, but it is still 0.05 ns tighter than release 1.0's.
 
-The pictures show the clock nets of the routed levels, release 1.0's first (runs 72 and 73) and
-then release 1.1's release run (runs 94 and 95, whose trees equal runs 89 and 90).
+The 1.1 columns are release 1.1's layouts (runs 99 and 100) on their sign-off parasitics; the
+earlier release run of runs 94 and 95 had the same buffer counts in the partition, and at the
+top 1,625 buffers in place of 1,626 and 63.56 pF. The pictures show the clock nets of the routed
+levels, release 1.0's first (runs 72 and 73) and then release 1.1's (runs 99 and 100).
 
 .. image:: images/tdi_slice_clock_1_0.png
    :alt: the partition's clock nets after routing, release 1.0, run 72
 
 .. image:: images/tdi_slice_clock.png
-   :alt: the partition's clock nets after routing, release 1.1's release run, run 94
+   :alt: the partition's clock nets after routing, release 1.1, run 99
 
 .. image:: images/surcoat_tdi_clock_1_0.png
    :alt: the top's clock nets after routing, release 1.0, run 73
 
 .. image:: images/surcoat_tdi_clock.png
-   :alt: the top's clock nets after routing, release 1.1's release run, run 95
+   :alt: the top's clock nets after routing, release 1.1, run 100
 
 The top's ``buf_16`` are its trunk nodes, kept from release 1.0. Its skew figures count the top's
-registers of ``clk``. On ``tap_tck`` the top reads 0.334 and 0.127 ns (0.406 and 0.173 ns in
-1.0) and on ``ring_clk`` 0.073 and 0.033 ns (0.038 and 0.019 ns).
+registers of ``clk``. On ``tap_tck`` the top reads 0.285 and 0.124 ns (0.406 and 0.173 ns in
+1.0) and on ``ring_clk`` 0.075 and 0.033 ns (0.038 and 0.019 ns).
 
 **Hold margin.** The flow repairs hold to 0.15 ns at both corners. In release 1.0 the
 partition's fast-corner hold read 0.148 ns on the clock stage's estimate, 0.037 ns at the global
@@ -229,6 +231,9 @@ estimate stages thus lose about 0.12 ns to the routed wires, and the routed flow
 sign-off to the picosecond. Lowering the margin would leave routed hold negative, so it stays.
 Release 1.1's partition reads 0.142 ns on the clock stage's estimate, 0.139 ns at the global
 route, 0.021 ns routed before its ECO and 0.070 ns at the final stage (run 89), and sign-off 0.070 ns (run 91).
+In release 1.1 itself the same stages read 0.142, 0.139, 0.075 and 0.077 ns (run 99), and
+sign-off 0.077 ns (run 101). The routed figure moves with the route by 0.05 ns from one run to
+the next, which is less than the margin that the estimate loses, so the margin stays at 0.15 ns.
 
 **The global route's miss at the top.** Release 1.0's top read -0.190 ns of setup on the global
 route's estimate after its repair and -1.118 ns once routed. The records named two fixes, and
@@ -304,117 +309,8 @@ top's last ECO then made run 93's repair.
    power-imaging      tdi_slice 49.43 mW, surcoat_tdi 232.27 mW
 
 Both levels signed off, met their power goals and passed the release bars, and every project
-check passed but the views check. ``make release`` therefore ended with an error, and release 1.1
-is not made (below).
-
-.. list-table:: Release 1.0 against the release run of 1.1, sign-off's figures
-   :header-rows: 1
-
-   * - figure
-     - ``tdi_slice`` 1.0, run 74
-     - ``tdi_slice`` 1.1, run 96
-     - ``surcoat_tdi`` 1.0, run 75
-     - ``surcoat_tdi`` 1.1, run 97
-   * - power on the march (mW), goals 58.2 and 274.0
-     - 64.69
-     - 55.87 (-13.6%)
-     - 304.47
-     - 263.14 (-13.6%): 39.66 own and 4 x 55.87
-   * - power in imaging (mW)
-     - 57.64
-     - 49.43 (-14.2%)
-     - 274.22
-     - 232.27 (-15.3%): 34.55 own and 4 x 49.43
-   * - clock power on the march (mW)
-     - 13.81
-     - 5.28
-     - 11.35
-     - 5.34
-   * - setup and hold slack (ns)
-     - +0.393, +0.029
-     - +0.716, +0.070
-     - +0.138, +0.085
-     - +0.203, +0.078
-   * - setup slack in shift (ns)
-     - +15.67
-     - +16.09
-     - +12.71
-     - +11.79
-   * - port-register skew (ns), clock-pin slew (ps)
-     - 0.217, 108
-     - 0.103, 89
-     - 0.271, 77
-     - 0.141, 109
-   * - register skew on ``clk`` (project's clock report), slow and fast (ns)
-     - 0.433, 0.182
-     - 0.383, 0.160
-     - 0.377, 0.163
-     - 0.281, 0.145
-   * - standard-cell area (um2), utilization
-     - 444,523, 60.0%
-     - 392,994, 57.9%
-     - 572,365, 77.1%
-     - 504,684, 76.7%
-   * - cells after routing (no SRAMs, diodes or fill)
-     - 16,171
-     - 15,504
-     - 24,645
-     - 23,641
-   * - IR drop, VDD and VSS
-     - 0.077%
-     - 0.047%
-     - 0.82%, 0.74%
-     - 0.71%, 0.61%
-   * - ``line_cycles``, ``latency_max``
-     - 2,166, 7
-     - 2,166, 7
-     - 2,166, 7
-     - 2,166, 7
-
-The imaging figures come from ``make power-imaging`` after each release run; the top's own share
-is its total less four times the partition's imaging figure. Mutants and coverage read as in
-release 1.0 (the RTL and the bench are the same): 28 of 30 and 18 of 20 in the partition, 27 of
-30 and 20 of 20 at the top, with the same survivors.
-
-.. list-table:: Power by cell class on the march, release 1.1 (mW)
-   :header-rows: 1
-
-   * - class
-     - ``tdi_slice``, run 96
-     - ``surcoat_tdi`` own cells, run 97
-   * - SRAMs
-     - 37.34 (4)
-     - 28.00 (3)
-   * - clock buffers
-     - 5.23 (228 ``buf_8``, 284 ``buf_4``, 633 ``buf_2``, 1 ``buf_16``)
-     - 5.23 (457 ``buf_8``, 450 ``buf_4``, 700 ``buf_2``, 25 ``buf_16``)
-   * - clock dummy loads
-     - 0
-     - 0
-   * - registers and latches
-     - 10.87 (3,961)
-     - 5.57 (4,518)
-   * - data buffers and inverters
-     - 1.47
-     - 0.64
-   * - logic
-     - 0.72
-     - 0.08
-   * - hold delay cells
-     - 0.20 (1,838)
-     - 0.04 (2,015)
-   * - clock gates
-     - 0.05 (30)
-     - 0.09 (51)
-   * - total
-     - 55.87
-     - 39.66, and 4 x 55.87 for the partitions: 263.14
-
-``scripts/power_breakdown.py`` counts a cell as a clock buffer by its name, so the top's counts
-here include the buffers of its trunks and taps and differ a little from the tree counts above,
-which ``scripts/clock_tree_stats.tcl`` takes by tracing the nets. The clock buffers' power fell
-from 13.76 to 5.23 mW in the partition (with the dummy loads) and from 11.24 to 5.23 mW at the
-top; the registers' power, almost all of it in their clock pins, stayed where it was.
+check passed but the views check. ``make release`` therefore ended with an error (below), and
+release 1.1 was made from a new release run (runs 99 to 102).
 
 **The views check (run 98).** The views check times the top on the partition's Liberty view with
 the hand-off constraints, and the partition's own paths on its netlist, and compares the worse
@@ -443,7 +339,191 @@ ran flat timing and the views check again on the release run's build with that c
 Every session passes, capture and mbist as func. The check's own test now also raises flat
 timing's register-path hold by 0.1 ns, and gives it a row from before the change, and the
 check fails on both (``make views-selftest``). The run's failure stays on record as run 97's
-views check; release 1.1 needs a release run of a checkout with the new check.
+views check.
+
+**Release 1.1 (runs 99 to 102).** ``make release`` on a clean checkout of commit cfd3c3e, whose
+flow stages are those of commit 2822226 and whose views check compares port and register hold
+apart, with ``build/`` empty, started at 16:05 and ended at 19:03 (2 h 57 min). Its databases equal
+runs 94's and 95's through the detailed placement at both levels, by checksum. From the
+partition's clock-tree stage on they differ: the stage gave the same cells in another database
+order, which the router then followed, and the partition's clock reached its registers 0.067 ns
+earlier inside at the slow corner (2.133 against 2.200 ns in the top's clock-tree log). The top
+balances its trunks against that figure, so its tree and everything after it differ too. The
+partition's clock-tree stage, run four more times in a scratch folder on run 99's placement
+with the same flow, gave run 94's database every time, so the difference came
+from the run and not from the inputs; what made run 99's differ was not found. The only lines of the
+two clock-tree logs that differ are the order in which the SRAM clock pins are handed up the
+tree: ``flow/scripts/cts.tcl`` takes the SRAM clock nets in the order of ``lsort -unique`` over
+their Tcl handles, and a handle's text holds the object's address, which can change from one
+run to the next; the heap use of the tool's threads is a likely source, which was not shown. The same kind of sort is in ``clock_balance.tcl``,
+``surcoat_tdi/cts.tcl``, ``surcoat_tdi/clock_tree.tcl`` and ``scan_stitch.tcl``. Sorting by
+name would remove it; that changes every stage from the clock tree on and was not made in this
+release.
+
+.. code-block:: text
+
+   run 99,  tdi_slice  Final: slow setup worst 0.576 ns, fast hold worst 0.077 ns
+   run 100, top        Global route repaired: slow setup worst -2.458 ns
+   run 100, top        Routed, before ECO: slow setup worst -3.902 ns, total negative -61.856 ns
+   run 100, top        Extracted 5_3_eco: slow setup worst -0.763 ns
+   run 100, top        Extracted 5_4_patch_1, _2, 5_4_patch: slow setup worst -0.006, +0.228, +0.236 ns
+   run 100, top        Final: slow setup worst 0.235 ns, fast hold worst 0.088 ns
+   run 101, tdi_slice  SIGNOFF PASS tdi_slice: 29 passed (recording the figures)
+   run 101, tdi_slice  SIGNOFF PASS tdi_slice: 30 passed (release bars)
+   run 102, top        SIGNOFF PASS surcoat_tdi: 30 passed (recording the figures)
+   run 102, top        SIGNOFF PASS surcoat_tdi: 31 passed (release bars)
+   checks              clock report, TopMetal2 and chain flush pass at both levels
+   checks              SCAN FLUSH PASS: 24 chains, 21637 bits checked at the outputs, 20075 registers in chain order
+   flat timing         every mode and corner passes: setup +0.235 ns, hold +0.235 ns slow and +0.067 ns fast
+   final-mbist         FINAL MBIST PASS: 832 checks, also with six injected stuck cells
+   views-check         VIEWS PASS in every mode and corner at both levels, and both LEFs
+   power-imaging       tdi_slice 49.44 mW, surcoat_tdi 232.29 mW
+
+The top's routed level started further from closure than in run 95 (-3.902 against -1.118 ns
+before the ECO), and the ECO and the three rounds of the patch brought it to +0.236 ns, so the
+last repairs carry more of the top's closure than the records of run 95 show. Its flat hold is
+set by the same port path as in run 95, ``scan_in[5]`` to ``u_mbist_engine.dout_capture[43]``.
+
+.. code-block:: text
+
+   mode, corner     port hold: views  flat   diff      register hold: views  flat   diff
+   func slow                   0.327  0.235  +0.092                   0.263  0.264  -0.001
+   func fast                   0.111  0.068  +0.043                   0.077  0.083  -0.006
+   shift slow                  0.322  0.235  +0.087                   0.263  0.264  -0.001
+   shift fast                  0.111  0.067  +0.044                   0.077  0.083  -0.006
+
+.. list-table:: Release 1.0 against release 1.1, sign-off's figures
+   :header-rows: 1
+
+   * - figure
+     - ``tdi_slice`` 1.0, run 74
+     - ``tdi_slice`` 1.1, run 101
+     - ``surcoat_tdi`` 1.0, run 75
+     - ``surcoat_tdi`` 1.1, run 102
+   * - power on the march (mW), goals 58.2 and 274.0
+     - 64.69
+     - 55.88 (-13.6%)
+     - 304.47
+     - 263.14 (-13.6%): 39.63 own and 4 x 55.88
+   * - power in imaging (mW)
+     - 57.64
+     - 49.44 (-14.2%)
+     - 274.22
+     - 232.29 (-15.3%): 34.53 own and 4 x 49.44
+   * - clock power on the march (mW)
+     - 13.81
+     - 5.28
+     - 11.35
+     - 5.30
+   * - setup and hold slack (ns)
+     - +0.393, +0.029
+     - +0.708, +0.077
+     - +0.138, +0.085
+     - +0.235, +0.111
+   * - setup slack in shift (ns)
+     - +15.67
+     - +15.99
+     - +12.71
+     - +11.89
+   * - port-register skew (ns), clock-pin slew (ps)
+     - 0.217, 108
+     - 0.095, 88
+     - 0.271, 77
+     - 0.245, 102
+   * - register skew on ``clk`` (project's clock report), slow and fast (ns)
+     - 0.433, 0.182
+     - 0.384, 0.158
+     - 0.377, 0.163
+     - 0.301, 0.154
+   * - standard-cell area (um2), utilization
+     - 444,523, 60.0%
+     - 392,961, 57.9%
+     - 572,365, 77.1%
+     - 504,311, 76.7%
+   * - cells after routing (no SRAMs, diodes or fill)
+     - 16,171
+     - 15,504
+     - 24,645
+     - 23,612
+   * - IR drop, VDD and VSS
+     - 0.077%
+     - 0.047%
+     - 0.82%, 0.74%
+     - 0.71%, 0.61%
+   * - ``line_cycles``, ``latency_max``
+     - 2,166, 7
+     - 2,166, 7
+     - 2,166, 7
+     - 2,166, 7
+
+The imaging figures come from ``make power-imaging`` after each release run; the top's own share
+is its total less four times the partition's imaging figure. The clock power row is sign-off's
+clock group. Mutants and coverage read as in release 1.0 (the RTL and the bench are the same): 28
+of 30 and 18 of 20 in the partition, 27 of 30 and 20 of 20 at the top, with the same survivors,
+and 100% of lines and branches in the partition, 100% and 99.8% at the top. The top's
+port-register figure is its shift mode's (0.144 ns in func, capture and mbist); in run 97 it
+was 0.141 ns, and the limit in shift is 1.2 ns. The earlier release run (runs 96 and 97) read
+55.87 and 263.14 mW on the march, 49.43 and 232.27 mW in imaging, +0.716 and +0.203 ns of
+setup.
+
+.. list-table:: Power by cell class on the march, release 1.1 (mW)
+   :header-rows: 1
+
+   * - class
+     - ``tdi_slice``, run 101
+     - ``surcoat_tdi`` own cells, run 102
+   * - SRAMs
+     - 37.34 (4)
+     - 28.00 (3)
+   * - clock buffers
+     - 5.23 (228 ``buf_8``, 284 ``buf_4``, 633 ``buf_2``, 1 ``buf_16``)
+     - 5.19 (457 ``buf_8``, 450 ``buf_4``, 699 ``buf_2``, 25 ``buf_16``)
+   * - clock dummy loads
+     - 0
+     - 0
+   * - registers and latches
+     - 10.87 (3,961)
+     - 5.56 (4,518)
+   * - data buffers and inverters
+     - 1.47
+     - 0.67
+   * - logic
+     - 0.72
+     - 0.08
+   * - hold delay cells
+     - 0.20 (1,838)
+     - 0.04 (1,970)
+   * - clock gates
+     - 0.05 (30)
+     - 0.09 (51)
+   * - total
+     - 55.88
+     - 39.63, and 4 x 55.88 for the partitions: 263.14
+
+``scripts/power_breakdown.py`` counts a cell as a clock buffer by its name, so the top's counts
+here include the buffers of its trunks and taps and differ a little from the tree counts above,
+which ``scripts/clock_tree_stats.tcl`` takes by tracing the nets. The clock buffers' power fell
+from 13.76 to 5.23 mW in the partition (with the dummy loads) and from 11.24 to 5.19 mW at the
+top; the registers' power, almost all of it in their clock pins, stayed where it was.
+
+**Placed timing (runs 103 and 104).** ``make timing-LEVEL`` on release 1.1's placement, with
+ideal clocks at the slow corner and before hold repair: the
+partition reads +0.851 ns of setup in func, capture and mbist and +16.73 ns in shift, the top
++0.063 ns and +11.55 ns, and hold before repair is -0.698 ns at both levels. Runs 5 and 6, on the
+floorplan of commit 8097bd5, had read +0.272 and +0.035 ns. The same stages on run 94's and 95's
+placement, which is identical, gave the same figures.
+
+**Release 1.0 rebuilt (runs 105 and 106).** A clean checkout of release 1.0's commit b75152b ran
+``make signoff`` beside release 1.1's run, at the lowest priority, in a folder of the same path
+length as release 1.0's. Its databases equal runs 72's and 73's through the detailed placement
+and differ from the clock-tree stage on, as above. Both levels sign off, and sign-off's record
+check, which compares the figures with release 1.0's ``runs/signoff.csv``, passes: the
+partition reads +0.430 ns of setup, +0.027 ns of hold and 64.68 mW (release 1.0: +0.393 ns,
++0.029 ns, 64.69 mW), and the top +0.287 ns, +0.077 ns and 304.41 mW (+0.138 ns, +0.085 ns,
+304.47 mW), with ``SIGNOFF PASS tdi_slice: 30 passed`` and ``SIGNOFF PASS surcoat_tdi: 31
+passed``. The project's checks, flat timing (+0.287 ns of setup, +0.036 ns of hold), the
+final-netlist MBIST bench and release 1.0's views check pass on it as well. It ran from 16:08 to
+18:38. Release 1.0's commit therefore still builds and signs off, though not bit for bit.
 
 **Antenna probe.** The stricter copy of the kit's antenna deck ran on the release run's top GDS
 (run 95, about 25 minutes with four threads), and before that on run 90's, as a probe outside the
@@ -459,13 +539,24 @@ that gate with no diffusion joined. The stricter copy differs from the kit's dec
 it counts a diode or a driver only from the layer that joins it, where the kit's deck counts it
 on every layer. Sign-off's antenna check and the flow's repair pass the net. The probe of run 67,
 whose partition release 1.0 kept, found 252.5 at another gate inside ``u_sram3`` and 215.5
-inside a realignment SRAM at the top; the second is gone. A diode beside each SRAM clock pin, or
-a leaf buffer beside the SRAM, would clear the marker; neither is in this flow.
+inside a realignment SRAM at the top; the second is gone in run 95.
 
-**What was not done.** Release 1.1 is not made: runs 94 to 97 met every target of the release
-but the views check, whose fix needs a new ``make release`` on a clean checkout. The partition's
-ECO repairs antennas only where it routes again, and a level that its repair leaves alone keeps
-whatever the detailed route left (run 88 kept one net at a ratio of 283 against 200). The RTL
-clock gating of the datapath registers, worth an estimated 7 mW a partition on the march, was
-not tried. The trials of the tree were judged at the clock tree stage on placement parasitics,
-and only runs 79 and 80 and the release runs were taken to the final stage.
+The probe ran again on release 1.1's top GDS (run 100, 20 minutes with four threads). It flags
+the partition's gate at the same place with the same ratio, 239.8, and one gate at the top: the
+clock input gate inside the realignment SRAM ``u_realign1``, at (3,286.9 to 3,287.1, 342.9 to
+345.5 um), of the same shape, with 214.9 up to Metal3 and 220.5 from Metal4 up. Its net,
+``clknet_2_0__leaf_clock_toplrr_net``, runs from a ``buf_8`` about 250 um away (at 3,529.9,
+487.6 um) to both SRAM clock pins, three pad buffers and one more clock buffer; its route was
+not traced. So the marker at a realignment SRAM comes and goes with the route (run 67 had one,
+run 95 none, run 100 one), and the SRAM clock pins are where this deck finds its faults. A diode
+beside each SRAM clock pin, or a leaf buffer beside the SRAM, would clear them; neither is in
+this flow.
+
+**What was not done.** The sort of the SRAM clock nets and the other lists taken in handle order
+(above) was left as it is, so a rebuild of release 1.1 is not promised to repeat runs 99 and 100
+bit for bit. The partition's ECO repairs antennas only where it routes again, and a level that
+its repair leaves alone keeps whatever the detailed route left (run 88 kept one net at a ratio
+of 283 against 200). The RTL clock gating of the datapath registers, worth an estimated 7 mW a
+partition on the march, was not tried. The trials of the tree were judged at the clock tree
+stage on placement parasitics, and only runs 79 and 80 and the release runs were taken to the
+final stage.

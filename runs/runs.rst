@@ -110,6 +110,14 @@ run   level        stage reached                commit               WNS (ns)   
 96    tdi_slice    sign-off of run 94, release  2822226              +0.716      0             +0.070      0          392,994
 97    surcoat_tdi  sign-off of run 95, release  2822226              +0.203      0             +0.078      0          504,684
 98    surcoat_tdi  flat timing, views check     after 2822226        as 97       0             as 97       0          as 95
+99    tdi_slice    final, release 1.1           cfd3c3e              +0.576      0             +0.077      0          392,961
+100   surcoat_tdi  final, release 1.1           cfd3c3e              +0.235      0             +0.088      0          504,311
+101   tdi_slice    sign-off of run 99, release  cfd3c3e              +0.708      0             +0.077      0          392,961
+102   surcoat_tdi  sign-off, run 100, release   cfd3c3e              +0.235      0             +0.111      0          504,311
+103   tdi_slice    placed timing of run 99      cfd3c3e              +0.851      0             -0.698      not run    not read
+104   surcoat_tdi  placed timing of run 100     cfd3c3e              +0.063      0             -0.698      not run    not read
+105   tdi_slice    sign-off, 1.0 rebuilt        b75152b              +0.430      0             +0.027      0          444,566
+106   surcoat_tdi  sign-off, 1.0 rebuilt        b75152b              +0.287      0             +0.077      0          573,590
 ====  ===========  ===========================  ===================  ==========  ============  ==========  =========  ============
 
 From run 23 on, the area column is the standard-cell area of the final level (clock trees,
@@ -131,7 +139,13 @@ stage again on run 90's patched level, with the repair of those faults. Runs 94 
 ``make release`` on a clean checkout of commit 2822226: both levels signed off and passed the
 release bars, and the project's views check failed. Run 98 is flat timing and the views check
 again on that build, with the check that compares the hold of port paths and of register paths
-apart (``r21_clock_tree_power.rst``).
+apart (``r21_clock_tree_power.rst``). Runs 99 to 102 are release 1.1, ``make release`` on a clean
+checkout of commit cfd3c3e: run 99 the partition's flow, run 100 the top's, runs 101 and 102
+their sign-off, recorded and then at the release bars. Runs 103 and 104 are placed timing with
+ideal clocks (``make timing-LEVEL``) on release 1.1's placement, which is identical to that of
+runs 94 and 95 by checksum. Runs 105 and 106 are ``make signoff`` on a clean checkout of release
+1.0's commit b75152b, built beside runs 99 to 102; their figures are compared with release 1.0's
+record by sign-off's record check, which passes.
 
 Runs 70 and 71 were clean checkouts of the same commit, built side by side. Their partitions
 differed from the clock tree on, and both were stopped in the top's detailed route once the
@@ -187,11 +201,12 @@ Records of the runs that decided something:
   rebuild beside it, and top mutant 21 (runs 70 to 77).
 - ``r21_clock_tree_power.rst``: where release 1.0's power went, the clock trees designed for
   power at both levels, the hold margin, two trials on the top's global route, the release
-  runs of 1.1, the stricter antenna probe of the new top and the views check (runs 78 to 98).
+  runs of 1.1, the stricter antenna probe of the new top, the views check, release 1.1 and the
+  rebuild of release 1.0 (runs 78 to 106).
 
 The placed pictures in ``images/`` are of runs 5 and 6. The final layout and clock pictures
-are of runs 94 and 95 (``make images``). The clock pictures ending in ``_1_0`` are of release
-1.0's layouts, runs 72 and 73.
+are of release 1.1, runs 99 and 100 (``make images``). The clock pictures ending in ``_1_0`` are
+of release 1.0's layouts, runs 72 and 73.
 
-``signoff.csv`` holds the main figures of the release run's sign-off of both levels (runs 74
-and 75), written by ``signoff run --record`` ahead of the runs at the release bars.
+``signoff.csv`` holds the main figures of release 1.1's sign-off of both levels (runs 101 and
+102), written by ``signoff run --record`` ahead of the runs at the release bars.

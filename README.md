@@ -2,87 +2,85 @@
 
 SURCOAT-TDI is the digital time-delay-integration engine of a four-band CMOS satellite imager, in IHP SG13G2 at 105 MHz. It adds the eight TDI stage samples of every ground line into 16-bit sums, delays the leading bands so that all four bands of a line leave together, shifts each band cross-track by its sub-pixel fraction and sends the co-registered lines to the serializer. Four copies of the hardened partition `tdi_slice` (four 1024x64 SRAMs each) sit under the top `surcoat_tdi` (three more SRAMs, the row sequencer, realignment, interpolation, output, the configuration ring node and the TAP).
 
-![surcoat_tdi after routing, run 95: the four partitions along the north edge, the three realignment SRAMs and the top's logic in the strip below](runs/images/surcoat_tdi_final.png)
+![surcoat_tdi after routing, run 100: the four partitions along the north edge, the three realignment SRAMs and the top's logic in the strip below](runs/images/surcoat_tdi_final.png)
 
-This is release 1.0. Its figures come from one run of `make release` on a clean checkout of commit 304d296 with `build/` empty (runs 72 to 75, 3 h 48 min wall time), and between that commit and the release commit b75152b only records changed: `runs/signoff.csv` as that run wrote it, the README, `doc/` and `runs/`. The flow has changed since, towards release 1.1 (below). A clean checkout of commit b75152b, taken on 2026-12-27, still passes sign-off's lock, design and bench checks of `tdi_slice`; it was not rebuilt. Both levels end in `SIGNOFF PASS` and pass sign-off's release bars, where nothing may be open:
+This is release 1.1. Its figures come from one run of `make release` on a clean checkout of commit cfd3c3e with `build/` empty (runs 99 to 102, 2 h 57 min wall time), and between that commit and the release commit only records changed: `runs/signoff.csv` as that run wrote it, this README, `doc/` and `runs/`. Both levels end in `SIGNOFF PASS` under their power goals and pass sign-off's release bars, where nothing may be open:
 
-- `SIGNOFF PASS tdi_slice: 30 passed` at the release bars, after `SIGNOFF PASS tdi_slice: 29 passed` in the run that recorded the figures;
-- `SIGNOFF PASS surcoat_tdi: 31 passed` at the release bars, after `SIGNOFF PASS surcoat_tdi: 30 passed` in the run that recorded the figures.
+- `SIGNOFF PASS tdi_slice: 30 passed` at the release bars, after `SIGNOFF PASS tdi_slice: 29 passed` in the run that recorded the figures (run 101);
+- `SIGNOFF PASS surcoat_tdi: 31 passed` at the release bars, after `SIGNOFF PASS surcoat_tdi: 30 passed` in the run that recorded the figures (run 102).
 
 The release bars add the comparison of every figure with the record. At this size they leave out the kit's extra DRC rules, which the partition's recorded run passed.
 
-Setup and hold are met in every mode at every corner, and so are port-register skew, every slew, load and fanout limit, IR, DRC, LVS, equivalence, the testbench on RTL and gate-level simulation of both netlists. The project's own checks pass at both levels: clock skew at both corners, TopMetal2 spacing, the chain flush through every chain, flat timing across the hierarchy, MBIST and the TAP simulated on the final netlists with no RTL, and the hand-off views with their timing check. Nothing is left in `signoff/pending`. A second clean checkout of the same commit, built beside it, gave identical databases at every stage of both levels and also ends in `SIGNOFF PASS` at both levels (runs 76 and 77). `runs/signoff.csv` holds the release run's figures, written by `signoff run --record`. Still open: top mutant 21 has neither a test nor a proof, and the staging-queue bound is seen in the bench only indirectly (see Known weaknesses).
+Release 1.1 lowers power against release 1.0 with the same RTL, bench, targets, uncertainty, derates and port budgets, on the same die and partition outline. Sign-off's power check on the march (two MBIST passes, typical corner) reads 55.88 mW for `tdi_slice`, against its goal of 58.2 mW, and 263.14 mW for `surcoat_tdi`, against 274.0 mW: 13.6% under release 1.0 at both levels. In the fullest imaging window the figures are 49.44 and 232.29 mW, 14.2% and 15.3% under release 1.0. Most of it comes from the clock trees, now designed for power at both levels: leaf buffers sized for their loads under the fanout of 8, fewer levels in the partition, and at the top the trunks and taps of release 1.0 kept with the node buffers sized for their loads. The SRAMs' tied pins share ties only within a macro, and the ECO steps repair slew at the SRAM inputs and at the top's loads and input ports. The clock buffers' power on the march fell from 13.76 to 5.23 mW in a partition and from 11.24 to 5.19 mW in the top's own cells. `runs/r21_clock_tree_power.rst` records the power by cell class before and after at both levels, the trees' buffer counts, levels and net capacitance, the trials, the hold-margin correlation, the clock-tree pictures and the runs.
 
-Release 1.1, which is to cut power by at least 10% at both levels with the same bench, targets and margins, is not made yet. Its flow differs from release 1.0's in the clock trees, which are designed for power at both levels, in the ties of the SRAM pins, and in ECO steps that repair slew at the SRAM inputs and at the top's loads and input ports. A `make release` of commit 2822226 on a clean checkout with `build/` empty (runs 94 to 97, 3 h 10 min) signed off both levels under their power goals and passed the release bars:
+Setup and hold are met in every mode at every corner, and so are port-register skew, every slew, load and fanout limit, IR, DRC, LVS, equivalence, the testbench on RTL and gate-level simulation of both netlists. The project's own checks pass at both levels: clock skew at both corners, TopMetal2 spacing, the chain flush through every chain, flat timing across the hierarchy, MBIST and the TAP simulated on the final netlists with no RTL, the hand-off views with their timing check, and the imaging power. Nothing is left in `signoff/pending`. An earlier release run of the same flow stages (runs 94 to 97, commit 2822226) also signed off both levels at the release bars; its databases differ from release 1.1's from the clock-tree stage on (see Known weaknesses). `runs/signoff.csv` holds the release run's figures, written by `signoff run --record`. Still open: top mutant 21 has neither a test nor a proof, the staging-queue bound is seen in the bench only indirectly, and the stricter antenna probe, outside sign-off, flags one gate inside a partition SRAM (see Known weaknesses).
 
-- `SIGNOFF PASS tdi_slice: 29 passed` in the run that recorded the figures, and `SIGNOFF PASS tdi_slice: 30 passed` at the release bars (run 96);
-- `SIGNOFF PASS surcoat_tdi: 30 passed` in the run that recorded the figures, and `SIGNOFF PASS surcoat_tdi: 31 passed` at the release bars (run 97).
+Release 1.0 is commit b75152b, made from a `make release` of commit 304d296 (runs 72 to 75, 3 h 48 min). A clean checkout of commit b75152b, built with `make signoff` beside release 1.1's release run, signs off both levels again with sign-off's record check comparing its figures with release 1.0's record: `SIGNOFF PASS tdi_slice: 30 passed` and `SIGNOFF PASS surcoat_tdi: 31 passed` (runs 105 and 106), and the project's checks, flat timing, the final-netlist MBIST bench and the views check pass on it. Its databases differ from release 1.0's from the clock-tree stage on. The table sets the two releases side by side.
 
-The project's clock report, TopMetal2 check, chain flush, flat timing, final-netlist MBIST bench and imaging power passed after it, but the views check failed, so `make release` ended with an error: a port path (`scan_in[5]` through the port buffer that the top's last ECO now adds) set the flat hold at the slow corner, 0.165 ns against 0.263 ns on the views, where the check compared hold over all paths within 0.03 ns. Its port budget counts from a different reference register in flat timing than in the hand-off constraints, as setup's already did. The check now compares the hold of port paths and of register paths apart (commit c19ba3d), and on the same build it passes in every mode and corner, register-path hold within 0.001 ns (run 98). Release 1.1 needs a new release run of a checkout with that check. The table sets release 1.0 beside runs 94 to 98; `runs/r21_clock_tree_power.rst` records the power breakdown before and after, the trees, the trials and the runs.
-
-| figure | release 1.0 | release 1.1 release run |
+| figure | release 1.0 | release 1.1 |
 |---|---|---|
-| `tdi_slice` power on the march, goal 58.2 mW | 64.69 mW (run 74) | 55.87 mW, -13.6% (run 96) |
-| `tdi_slice` power in imaging | 57.64 mW (run 74's layout) | 49.43 mW, -14.2% (run 94's layout) |
-| `surcoat_tdi` power on the march, goal 274.0 mW | 304.47 mW (run 75) | 263.14 mW, -13.6% (run 97) |
-| `surcoat_tdi` power in imaging | 274.22 mW (run 75's layout) | 232.27 mW, -15.3% (run 95's layout) |
-| clock buffers' power on the march, partition and top's own | 13.76 and 11.24 mW, dummy loads in (runs 74, 75) | 5.23 and 5.23 mW (runs 96, 97) |
-| setup and hold slack, partition | +0.393 and +0.029 ns (run 74) | +0.716 and +0.070 ns (run 96) |
-| setup and hold slack, top | +0.138 and +0.085 ns (run 75) | +0.203 and +0.078 ns (run 97) |
-| setup slack in shift, partition and top | +15.67 and +12.71 ns (runs 74, 75) | +16.09 and +11.79 ns (runs 96, 97) |
-| flat timing across the hierarchy, worst setup and hold | +0.138 and +0.038 ns (run 75's layouts) | +0.203 and +0.051 ns (runs 94, 95; run 98) |
-| port-register skew and clock-pin slew, partition and top | 0.217 ns, 108 ps and 0.271 ns, 77 ps (runs 74, 75) | 0.103 ns, 89 ps and 0.141 ns, 109 ps (runs 96, 97) |
-| register skew, project's clock report, slow and fast | partition 0.433 and 0.182 ns, top 0.377 and 0.163 ns (runs 74, 75) | partition 0.383 and 0.160 ns, top 0.281 and 0.145 ns (runs 94, 95) |
-| IR drop, partition and top (VDD, VSS) | 0.077%; 0.82% and 0.74% (runs 74, 75) | 0.047%; 0.71% and 0.61% (runs 96, 97) |
-| standard-cell area and utilization, partition and top | 444,523 um2, 60.0%; 572,365 um2, 77.1% (runs 74, 75) | 392,994 um2, 57.9%; 504,684 um2, 76.7% (runs 96, 97) |
-| cells after routing, partition and top | 16,171 and 24,645 (runs 72, 73) | 15,504 and 23,641 (runs 94, 95) |
-| `line_cycles` and `latency_max` | 2,166 and 7 (runs 74, 75) | 2,166 and 7 (runs 96, 97) |
-| mutants caught, partition and top | 28 of 30 and 18 of 20; 27 of 30 and 20 of 20 (runs 74, 75) | the same, with the same survivors (runs 96, 97) |
-| chain flush, final-netlist MBIST and TAP bench | pass: 24 chains, 21,637 bits; 832 checks (runs 74, 75) | pass: the same counts (runs 94, 95) |
-| views check | pass (runs 72, 73) | failed on the hold of a port path (runs 94, 95); passes with the check of commit c19ba3d (run 98) |
-| sign-off | `SIGNOFF PASS` at both levels, and at the release bars (runs 74, 75) | `SIGNOFF PASS` at both levels, and at the release bars (runs 96, 97) |
-| stricter antenna probe (outside sign-off) | run 67's GDS: 252.5 inside a partition SRAM, 215.5 inside a top SRAM | run 95's GDS: 239.8 at the clock gate of `u_sram0` in the partition, nothing at the top |
+| `tdi_slice` power on the march, goal 58.2 mW in 1.1 | 64.69 mW (run 74) | 55.88 mW, -13.6% (run 101) |
+| `tdi_slice` power in imaging | 57.64 mW (run 74's layout) | 49.44 mW, -14.2% (run 99's layout) |
+| `surcoat_tdi` power on the march, goal 274.0 mW in 1.1 | 304.47 mW (run 75) | 263.14 mW, -13.6% (run 102) |
+| `surcoat_tdi` power in imaging | 274.22 mW (run 75's layout) | 232.29 mW, -15.3% (run 100's layout) |
+| clock buffers' power on the march, partition and top's own | 13.76 and 11.24 mW, dummy loads in (runs 74, 75) | 5.23 and 5.19 mW (runs 101, 102) |
+| setup and hold slack, partition | +0.393 and +0.029 ns (run 74) | +0.708 and +0.077 ns (run 101) |
+| setup and hold slack, top | +0.138 and +0.085 ns (run 75) | +0.235 and +0.111 ns (run 102) |
+| setup slack in shift, partition and top | +15.67 and +12.71 ns (runs 74, 75) | +15.99 and +11.89 ns (runs 101, 102) |
+| flat timing across the hierarchy, worst setup and hold | +0.138 and +0.038 ns (run 75's layouts) | +0.235 and +0.067 ns, register paths +0.083 ns (runs 99, 100) |
+| port-register skew and clock-pin slew, partition and top | 0.217 ns, 108 ps and 0.271 ns, 77 ps (runs 74, 75) | 0.095 ns, 88 ps and 0.245 ns, 102 ps (runs 101, 102) |
+| register skew, project's clock report, slow and fast | partition 0.433 and 0.182 ns, top 0.377 and 0.163 ns (runs 74, 75) | partition 0.384 and 0.158 ns, top 0.301 and 0.154 ns (runs 99, 100) |
+| IR drop, partition and top (VDD, VSS) | 0.077%; 0.82% and 0.74% (runs 74, 75) | 0.047%; 0.71% and 0.61% (runs 101, 102) |
+| standard-cell area and utilization, partition and top | 444,523 um2, 60.0%; 572,365 um2, 77.1% (runs 74, 75) | 392,961 um2, 57.9%; 504,311 um2, 76.7% (runs 101, 102) |
+| cells after routing, partition and top | 16,171 and 24,645 (runs 72, 73) | 15,504 and 23,612 (runs 99, 100) |
+| `line_cycles` and `latency_max` | 2,166 and 7 (runs 74, 75) | 2,166 and 7 (runs 101, 102) |
+| mutants caught, partition and top | 28 of 30 and 18 of 20; 27 of 30 and 20 of 20 (runs 74, 75) | the same, with the same survivors (runs 101, 102) |
+| chain flush, final-netlist MBIST and TAP bench | pass: 24 chains, 21,637 bits; 832 checks (runs 74, 75) | pass: the same counts (runs 99, 100) |
+| views check | pass (runs 72, 73) | pass, with the hold of port paths and of register paths compared apart (runs 99, 100) |
+| sign-off | `SIGNOFF PASS` at both levels, and at the release bars (runs 74, 75) | `SIGNOFF PASS` at both levels, and at the release bars (runs 101, 102) |
+| stricter antenna probe (outside sign-off) | run 67's GDS: 252.5 inside a partition SRAM, 215.5 inside a top SRAM | run 100's GDS: 239.8 at the clock gate of `u_sram0` in the partition, 220.5 at the clock gate of the realignment SRAM `u_realign1` at the top |
 
-`runs/signoff.csv` still holds release 1.0's figures, and the Targets table below is release 1.0's. Every figure of the 1.1 column comes from `build/` of that release run.
-
-The RTL is frozen at commit 09c5f53. Later RTL changes need a reason from a report, a review or a failing test, named in the commit message. One has been made since: commit 9a951bc gives each interpolator its own copy of the interpolator control, for the setup misses of run 29.
+The RTL is frozen at commit 09c5f53. Later RTL changes need a reason from a report, a review or a failing test, named in the commit message. One has been made since: commit 9a951bc gives each interpolator its own copy of the interpolator control, for the setup misses of run 29. Release 1.1 changed no RTL and no file of the bench.
 
 ## Targets and results
 
-Figures name the run of `runs/runs.rst` that made them. Runs 72 to 75 are the release run, `make release` on a clean checkout of commit 304d296: run 72 the partition's flow, run 73 the top's, run 74 the partition's sign-off (recorded, then at the release bars) and run 75 the top's, with the project's own checks, the final-netlist MBIST bench and the hand-off views after them. Runs 5 and 6 are the placed levels at commit 8097bd5. Timing is on extracted wires at the slow corner (1.08 V, 125 C) for setup and at both corners for hold, with propagated clocks, 5% derates and the specification's uncertainty.
+Figures name the run of `runs/runs.rst` that made them. Runs 99 to 102 are release 1.1's release run, `make release` on a clean checkout of commit cfd3c3e: run 99 the partition's flow, run 100 the top's, run 101 the partition's sign-off (recorded, then at the release bars) and run 102 the top's, with the project's own checks, the final-netlist MBIST bench, the hand-off views with their check and the imaging power after them. Runs 72 to 75 are release 1.0's in the same order. Runs 103 and 104 are placed timing on release 1.1's placement, and runs 105 and 106 the rebuild of release 1.0. Timing is on extracted wires at the slow corner (1.08 V, 125 C) for setup and at both corners for hold, with propagated clocks, 5% derates and the specification's uncertainty.
 
-| target (specification) | measured | from |
+| target (specification) | release 1.1 | release 1.0 |
 |---|---|---|
-| `clk` 105 MHz (9.523 ns), modes func, capture, mbist | tdi_slice: sign-off's slack check passes in every mode at every corner (84 of 84 items), worst setup slack +0.393 ns; surcoat_tdi: the same (84 of 84), worst setup slack +0.138 ns, and +0.138 ns across the hierarchy (`make flat-timing`) | runs 72 to 75 |
-| placed timing at the slow corner within about 5% of the period (ideal clocks) | tdi_slice +0.272 ns in func, capture and mbist, +16.43 ns in shift; surcoat_tdi +0.035 ns and +13.19 ns (`runs/r03_placed_timing.rst`) | runs 5, 6 |
-| scan shift at 25 MHz (40 ns) | setup slack +12.71 ns at the top's sign-off (+15.67 ns in the partition); hold in shift met at every corner (+0.085 ns at the top's fast corner) | runs 74, 75 |
-| hold at slow and fast, 50 ps uncertainty | tdi_slice +0.029 ns at the fast corner, met in every mode; surcoat_tdi met in every mode at every corner, +0.085 ns at the fast corner, and +0.038 ns across the hierarchy | runs 74, 75 |
-| clock trees: port registers within 0.5 ns of the mean arrival (1.2 ns in shift), clock-pin slew 150 ps | sign-off's clocks check passes at both levels; top port registers at most 0.171 ns from the mean in func, capture and mbist and 0.271 ns in shift, clock-pin slew 77 ps; partition 0.217 ns and 108 ps. The project's clock report reads register skew of 0.377 ns on `clk`, 0.406 ns on `tap_tck` and 0.038 ns on `ring_clk` at the top at the slow corner (0.163, 0.173 and 0.019 ns at the fast one) against its own 0.5 ns limit, and 0.433 ns in the partition | runs 74, 75 |
-| one line of all bands per 2,560 cycles | 2,166 cycles (`FIGURE line_cycles`, workload run) | runs 74, 75 |
-| every word back in its bank within 7 cycles | 7 cycles longest (LATENCY register after the workload), and the RTL assertion held in every run | runs 74, 75 |
-| partition utilization 56% | 56.0% after detailed placement, 60.0% final with the clock tree, hold and repair cells (standard cells and macros over the core) | runs 72, 74 |
-| partition outline | die 1,882.56 x 1,353.24 um, core 1,869.12 x 1,338.12 um (2.50 mm2), within the die-area goal of 2,548,000 um2 | runs 72, 74 |
-| top outline about 4:1, channels of 30 um at most | die 7,659.84 x 1,992.06 um (3.85:1, see `runs/r11_top_route.rst`), channels 29.76 um; utilization 77.1% | runs 73, 75 |
-| about 17,000 cells a partition, 13,500 at the top, 30,500 unique, 81,500 placed | 16,171 a partition and 24,645 at the top after routing (clock trees, scan, hold and repair cells in; antenna diodes and fill out), 40,816 unique, 89,329 placed (design specification, section Cell counts) | runs 72, 73 |
-| staging-queue depth, planned 4, 2 to 8 accepted | 4, the depth nearest 17,000 cells a partition: 16,171 after routing, where depth 8 would add about 2,900 cells and depth 2 take about 1,200 away; no queue ever holds more than one word, proven for every input (`make mutant-proofs`) | runs 1, 72 |
-| 24 scan chains within 2%, lockup latches at clock-tree changes | 24 chains of 836 or 837 scan registers (0.12%), 25 lockup latches; each chain's first register within 0.3 ns of the mean clock arrival; the chain flush passes on the final netlists, at the outputs and at every listed register in chain order (6 chains, 4,355 bits and 3,961 registers in the partition; 24 chains, 21,637 bits and 20,075 registers through the top) | runs 72, 73, `make checks-LEVEL` |
-| MBIST March C- over 19 macros, 1 to 1,023 passes, through the TAP | on the final netlists of both levels with no RTL, driven only at the ports: two passes over all 19 macros with every fail flag and first failing address read back through the TAP, six injected stuck cells reported at their macros and addresses, a start with 0 passes and one during imaging refused, 1,023 passes accepted (`make final-mbist`, 832 checks, 20,559 cycles from the request to done; two passes take 20,486 cycles, 195 us at 105 MHz); also in RTL and in sign-off's gate-level runs (24 of 24 at both levels) | runs 74, 75 |
-| mutants caught, 85% of 30 and 70% of 20 in control | tdi_slice 28 of 30 (93%) and 18 of 20 (90%); surcoat_tdi 27 of 30 (90%) and 20 of 20 (100%); six of the seven survivors are proven to change no output (`make mutant-proofs`), top 21 is open | runs 74, 75 |
-| coverage, 90% of lines and branches | tdi_slice 100% and 100%, surcoat_tdi 100% and 99.8%, with the exclusions and reasons in `signoff/*.toml` | runs 74, 75 |
-| static IR drop under 2% per rail at 1.25 times the heavier workload (1.2% at the top and 0.4% in the partition at 1.0 times) | MBIST is the heavier workload (`runs/r10_power_workload.rst`); the partition drops up to 0.077% at 64.69 mW, and the top 0.82% on VDD and 0.74% on VSS at 304 mW, each partition counted with its own run's power, fed at its six taps a rail (`runs/r15_top_control_copies_and_grid.rst`) | runs 74, 75 |
-| routing, DRC, LVS, GDS, hand-off views | tdi_slice: every sign-off check passes, DRC (with the extra rules in the recorded run) and LVS among them; surcoat_tdi: every sign-off check passes, routing, grid, macros, parasitics, antenna, LVS and DRC among them (the kit's main rules; the extra rules are left out, as at a release of this size); the hand-off views of both levels with their manifest and timing check (`make views`, `make views-check`, `doc/integration.rst`) | runs 74, 75 |
+| `clk` 105 MHz (9.523 ns), modes func, capture, mbist | tdi_slice: sign-off's slack check passes in every mode at every corner (84 of 84 items), worst setup slack +0.708 ns; surcoat_tdi: the same (84 of 84), +0.235 ns, and +0.235 ns across the hierarchy (`make flat-timing`) (runs 99 to 102) | the same checks pass; +0.393 and +0.138 ns, +0.138 ns across the hierarchy (runs 72 to 75) |
+| placed timing at the slow corner within about 5% of the period (ideal clocks) | tdi_slice +0.851 ns in func, capture and mbist, +16.73 ns in shift; surcoat_tdi +0.063 ns and +11.55 ns (runs 103, 104) | tdi_slice +0.272 ns and +16.43 ns; surcoat_tdi +0.035 ns and +13.19 ns (runs 5, 6 at commit 8097bd5, `runs/r03_placed_timing.rst`) |
+| scan shift at 25 MHz (40 ns) | setup slack +11.89 ns at the top's sign-off (+15.99 ns in the partition); hold in shift met at every corner (+0.111 ns at the top's fast corner) (runs 101, 102) | +12.71 ns (+15.67 ns); +0.085 ns (runs 74, 75) |
+| hold at slow and fast, 50 ps uncertainty | tdi_slice +0.077 ns at the fast corner, met in every mode; surcoat_tdi met in every mode at every corner, +0.111 ns at the fast corner, and +0.067 ns across the hierarchy, on a path from `scan_in[5]` (register paths +0.083 ns) (runs 99 to 102) | +0.029 ns; +0.085 ns, and +0.038 ns across the hierarchy (runs 74, 75) |
+| clock trees: port registers within 0.5 ns of the mean arrival (1.2 ns in shift), clock-pin slew 150 ps | sign-off's clocks check passes at both levels; top port registers at most 0.144 ns from the mean in func, capture and mbist and 0.245 ns in shift, clock-pin slew 102 ps; partition 0.095 ns and 88 ps (runs 101, 102). The project's clock report reads register skew of 0.301 ns on `clk`, 0.285 ns on `tap_tck` and 0.075 ns on `ring_clk` at the top at the slow corner (0.154, 0.124 and 0.033 ns at the fast one) against its own 0.5 ns limit, and 0.384 ns (0.158 ns) in the partition (runs 99, 100) | top 0.171 and 0.271 ns, 77 ps; partition 0.217 ns and 108 ps; clock report 0.377, 0.406 and 0.038 ns (0.163, 0.173 and 0.019 ns), partition 0.433 ns (runs 74, 75) |
+| one line of all bands per 2,560 cycles | 2,166 cycles (`FIGURE line_cycles`, workload run) (runs 101, 102) | 2,166 cycles (runs 74, 75) |
+| every word back in its bank within 7 cycles | 7 cycles longest (LATENCY register after the workload), and the RTL assertion held in every run (runs 101, 102) | 7 cycles (runs 74, 75) |
+| partition utilization 56% | 56% after detailed placement, 57.9% final with the clock tree, hold and repair cells (standard cells and macros over the core) (runs 99, 101) | 56.0% and 60.0% (runs 72, 74) |
+| partition outline | die 1,882.56 x 1,353.24 um, core 1,869.12 x 1,338.12 um (2.50 mm2), within the die-area goal of 2,548,000 um2 (runs 99, 101) | the same (runs 72, 74) |
+| top outline about 4:1, channels of 30 um at most | die 7,659.84 x 1,992.06 um (3.85:1, see `runs/r11_top_route.rst`), channels 29.76 um; utilization 76.7% (runs 100, 102) | the same die and channels; 77.1% (runs 73, 75) |
+| about 17,000 cells a partition, 13,500 at the top, 30,500 unique, 81,500 placed | 15,504 a partition and 23,612 at the top after routing (clock trees, scan, hold and repair cells in; antenna diodes and fill out), 39,116 unique, 85,628 placed (design specification, section Cell counts) (runs 99, 100) | 16,171 and 24,645, 40,816 unique, 89,329 placed (runs 72, 73) |
+| staging-queue depth, planned 4, 2 to 8 accepted | 4, the depth nearest 17,000 cells a partition (`runs/r01_first_synthesis.rst`); no queue ever holds more than one word, proven for every input (`make mutant-proofs`) (runs 1, 99) | the same RTL (runs 1, 72) |
+| 24 scan chains within 2%, lockup latches at clock-tree changes | 24 chains of 836 or 837 scan registers (0.12%), 25 lockup latches; each chain's first register within 0.3 ns of the mean clock arrival; the chain flush passes on the final netlists, at the outputs and at every listed register in chain order (6 chains, 4,355 bits and 3,961 registers in the partition; 24 chains, 21,637 bits and 20,075 registers through the top) (runs 99, 100, `make checks-LEVEL`) | the same counts (runs 72, 73) |
+| MBIST March C- over 19 macros, 1 to 1,023 passes, through the TAP | on the final netlists of both levels with no RTL, driven only at the ports: two passes over all 19 macros with every fail flag and first failing address read back through the TAP, six injected stuck cells reported at their macros and addresses, a start with 0 passes and one during imaging refused, 1,023 passes accepted (`make final-mbist`, 832 checks, 20,559 cycles from the request to done; two passes take 20,486 cycles, 195 us at 105 MHz); also in RTL and in sign-off's gate-level runs (24 of 24 at both levels) (runs 99 to 102) | the same (runs 72 to 75) |
+| mutants caught, 85% of 30 and 70% of 20 in control | tdi_slice 28 of 30 (93%) and 18 of 20 (90%); surcoat_tdi 27 of 30 (90%) and 20 of 20 (100%); six of the seven survivors are proven to change no output (`make mutant-proofs`), top 21 is open (runs 101, 102) | the same (runs 74, 75) |
+| coverage, 90% of lines and branches | tdi_slice 100% and 100%, surcoat_tdi 100% and 99.8%, with the exclusions and reasons in `signoff/*.toml` (runs 101, 102) | 100% and 100%; 100% and 99.8% (runs 74, 75) |
+| static IR drop under 2% per rail at 1.25 times the heavier workload (1.2% at the top and 0.4% in the partition at 1.0 times) | MBIST is the heavier workload (`runs/r10_power_workload.rst`); the partition drops up to 0.047% at 55.88 mW, and the top 0.71% on VDD and 0.61% on VSS at 263 mW, each partition counted with its own run's power, fed at its six taps a rail (`runs/r15_top_control_copies_and_grid.rst`) (runs 101, 102) | 0.077% at 64.69 mW; 0.82% and 0.74% at 304 mW (runs 74, 75) |
+| routing, DRC, LVS, GDS, hand-off views | tdi_slice: every sign-off check passes, DRC (with the extra rules in the recorded run) and LVS among them; surcoat_tdi: every sign-off check passes, routing, grid, macros, parasitics, antenna, LVS and DRC among them (the kit's main rules; the extra rules are left out, as at a release of this size); the hand-off views of both levels with their manifest and timing check (`make views`, `make views-check`, `doc/integration.rst`) (runs 99 to 102) | the same (runs 72 to 75) |
+| power (release 1.1's goals, typical corner, the march) | tdi_slice 55.88 mW (goal 58.2 mW), surcoat_tdi 263.14 mW (goal 274.0 mW), judged by sign-off; imaging window 49.44 and 232.29 mW (`make power-imaging`) (runs 99 to 102) | 64.69 and 304.47 mW; 57.64 and 274.22 mW (runs 74, 75) |
 
-The top's clock tree is our own (`flow/scripts/surcoat_tdi/clock_tree.tcl`, design specification, section Clock tree). The builder's tree over the whole 7.6 mm strip had left the top's registers spread over 1.375 ns. Now each clock has a trunk along the strip whose halves are mirror images, with taps under the partitions' clock pins and over eight regions of the top's logic. The builder works only below the taps and the clock gates, and every gated and ungated branch is delayed at its root to the latest branch's mean arrival. On run 67 the top's registers arrived within 0.42 ns of each other, the shift port-register figure fell from 0.847 to 0.259 ns, and hold repair needed 1,626 fewer delay cells (`runs/r19_designed_top_clock_tree.rst`). The top's last two stages repair its extracted routed level and route only the nets they touch: the patch (`5_4_patch`, three rounds, which also gives a scan chain a new first register where the stitched one is clocked too far from the mean) and the last ECO (`5_5_final_eco`).
+The top's clock tree is our own (`flow/scripts/surcoat_tdi/clock_tree.tcl`, design specification, section Clock tree). The builder's tree over the whole 7.6 mm strip had left the top's registers spread over 1.375 ns. Now each clock has a trunk along the strip whose halves are mirror images, with taps under the partitions' clock pins and over eight regions of the top's logic. The builder works only below the taps and the clock gates, and every gated and ungated branch is delayed at its root to the latest branch's mean arrival. On run 67 the top's registers arrived within 0.42 ns of each other, the shift port-register figure fell from 0.847 to 0.259 ns, and hold repair needed 1,626 fewer delay cells (`runs/r19_designed_top_clock_tree.rst`). In release 1.1 the builder's trees below the taps and in the partition are sized for their loads (`flow/scripts/clock_sizing.tcl`, `flow/scripts/clock_balance.tcl`), and the top's registers arrive within 0.281 ns of each other (run 100). The top's last two stages repair its extracted routed level and route only the nets they touch: the patch (`5_4_patch`, three rounds, which also gives a scan chain a new first register where the stitched one is clocked too far from the mean) and the last ECO (`5_5_final_eco`, which also buffers input ports that reach logic directly and loads near their slew limit).
 
 ## Known weaknesses
 
-- Stages repeat exactly only in the same environment. OpenROAD visits some objects in pointer order, so the flow runs it with address randomization off and with the variables that vary between calls left out (`flow/openroad.sh`). Two clean checkouts in folders of the same path length then gave identical databases at every stage (runs 72, 73 and 76), but runs made from other folders gave the partition's clock-tree stage in another database order, which the router then follows (`runs/r20_repeatable_stages_and_release.rst`). Sign-off passes either way; a rebuild elsewhere is not promised to be bit-identical.
-- The global route estimate still misses the routed top: by about 0.9 ns of setup in release 1.0 (run 73: -0.190 against -1.118 ns), and by 0.32 ns with 1.1's trees (run 95: -0.800 against -1.118 ns), from long nets behind weak drivers and from the antenna diodes; the ECO and the patch repair it. The two fixes that the records named, a setup margin in the global route's repair and the diodes placed before it, were tried and not kept (runs 83, 84).
+- Stages do not always repeat exactly. OpenROAD visits some objects in pointer order, so the flow runs it with address randomization off and with the variables that vary between calls left out (`flow/openroad.sh`). Two clean checkouts in folders of the same path length gave identical databases at every stage in release 1.0 (runs 72, 73 and 76), but release 1.1's release run (runs 99 and 100), made in a folder of the same path length from the same flow as runs 94 and 95, gave the partition's clock-tree stage in another database order. The partition's routed level differs from there on, with its clock reaching the registers inside 0.067 ns earlier at the slow corner (2.133 against 2.200 ns), and the top, whose tree is balanced against that figure, differs from its clock-tree stage on; both levels sign off. The partition's stage, run four more times on run 99's placement, gave run 94's database every time. The cause found in the flow: the clock-tree stage hands the SRAM clock pins up the tree net by net in the order of `lsort -unique` over the nets' Tcl handles, whose text holds the object's address (`flow/scripts/cts.tcl`, `flow/scripts/surcoat_tdi/cts.tcl`; the same kind of sort is in `clock_balance.tcl`, `surcoat_tdi/clock_tree.tcl` and `scan_stitch.tcl`), and an address can change from one run to the next (the heap use of the tool's threads is a likely source; that was not shown). In run 99's clock-tree log only the order of those SRAM moves differs from run 94's. Sorting by name would remove that dependence; it is not made, since it changes every stage from the clock tree on and needs a new release run. A rebuild is therefore not promised to be bit-identical, only to pass sign-off (`runs/r20_repeatable_stages_and_release.rst`, `runs/r21_clock_tree_power.rst`).
+- The global route estimate still misses the routed top: by about 0.9 ns of setup in release 1.0 (run 73: -0.190 against -1.118 ns), and with 1.1's trees by 0.32 ns in run 95 (-0.800 against -1.118 ns) and by 1.44 ns in release 1.1's release run (run 100: -2.458 against -3.902 ns), from long nets behind weak drivers and from the antenna diodes; the ECO and the patch repair it. The two fixes that the records named, a setup margin in the global route's repair and the diodes placed before it, were tried and not kept (runs 83, 84).
 - Top mutant 21 (`u_interp_control.idle` in `output_idle`) has neither a test that kills it nor a proof. It shows only if a partition delivers one of a round's last groups late, which no run has shown, and a proof would need the partitions' drain rate, which the specification does not state (`runs/r20_repeatable_stages_and_release.rst`). The staging-queue bound is checked in the bench only indirectly, through the write-back assertion and the LATENCY reading, and proven by a lemma.
-- The clock report's margins at the top are 0.123 ns on `clk` and 0.094 ns on `tap_tck` at the slow corner after routing in release 1.0, and 0.219 and 0.166 ns in 1.1's release run (run 95).
-- A probe with the stricter copy of the kit's antenna deck, which sign-off does not run, flags one gate on the release run's top GDS (run 95): the clock gate behind `A_CLK` inside `u_sram0` of each partition, with a cumulative ratio of 239.8 against 200. The SRAM's side of its clock net runs 246 um on Metal3 and joins the driving `buf_8` only through Metal5, and the stricter copy counts the driver only from that layer; sign-off's antenna check passes it. A diode beside each SRAM clock pin would clear it and is not in the flow. On run 67's GDS (release 1.0's partition) the probe had flagged 252.5 at another gate inside `u_sram3`, and 215.5 inside a realignment SRAM at the top, which is gone in run 95.
+- The clock report's margins at the top are 0.123 ns on `clk` and 0.094 ns on `tap_tck` at the slow corner after routing in release 1.0, and 0.199 and 0.215 ns in release 1.1 (run 100).
+- A probe with the stricter copy of the kit's antenna deck, which sign-off does not run, flags two gates on release 1.1's top GDS (run 100), both at an SRAM clock input: the gate behind `A_CLK` inside `u_sram0` of each partition, with a cumulative ratio of 239.8 against 200, and the same gate inside the realignment SRAM `u_realign1` at the top, 220.5, whose clock net runs from a `buf_8` about 250 um away. On the partition's net, traced on run 95 where the ratio was the same, the SRAM's side runs 246 um on Metal3 and joins the driving `buf_8` only through Metal5, and the stricter copy counts the driver only from that layer; the top's net was not traced. Sign-off's antenna check passes both. A diode beside each SRAM clock pin would clear them and is not in the flow. The earlier release run's top (run 95) had only the partition's marker, and run 67's GDS (release 1.0's partition) 252.5 at another gate inside `u_sram3` and 215.5 inside a realignment SRAM at the top.
 - The final-netlist MBIST bench is zero-delay and 2-state, with cell functions from Liberty, and the full 1,023 passes were not simulated.
-- Release 1.1's release run (runs 94 to 97) ended with an error on the views check, and release 1.1 is not made. The check compared hold over all paths within 0.03 ns, which a port path now breaks on its reference register alone; its fix (commit c19ba3d) passed on the same build (run 98), but no release run has been made with it.
+- An earlier release run of 1.1's flow (runs 94 to 97, commit 2822226) signed off both levels and ended with an error on the views check, which then compared hold over all paths within 0.03 ns, where a port path differs on its reference register alone. The check now compares port paths and register paths apart (commit c19ba3d, run 98); the failure stays on record.
+- Two of release 1.1's figures read worse than release 1.0's, within their limits: the top's clock-pin slew, 102 ps against 77 ps at the typical corner (limit 150 ps; 164 ps at the slow corner, where sign-off sets no limit), since its leaves are now sized for their loads, and the top's setup slack in shift, +11.89 ns against +12.71 ns of the 40 ns period (runs 102 and 75).
+- Release 1.1 leaves out RTL clock gating of the bank datapath registers, estimated at about 7 mW a partition on the march (`runs/r21_clock_tree_power.rst`); it was not tried.
 - The partition's ECO repairs antennas only where it routes the level again; where its repair changes nothing the level keeps what the detailed route left (run 88 kept one net at a ratio of 283 against 200).
 
 ## Using the repository
