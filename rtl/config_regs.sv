@@ -18,6 +18,7 @@ module config_regs (
   input  logic        output_idle,
   input  logic [15:0] slice_latency_max,
   input  logic        mbist_busy,
+  input  logic        line_done,
   output logic        run_start,
   output logic        start_pending,
   output logic [15:0] run_lines,
@@ -33,6 +34,7 @@ module config_regs (
   localparam logic [7:0] ADDR_FRACTION2 = 8'h06;
   localparam logic [7:0] ADDR_FRACTION3 = 8'h07;
   localparam logic [7:0] ADDR_LATENCY = 8'h08;
+  localparam logic [7:0] ADDR_LINE_COUNT = 8'h09;
   localparam logic [15:0] ID_VALUE = 16'h5C7D;
 
   // Request synchronizer
@@ -126,6 +128,20 @@ module config_regs (
     end
   end
 
+  // Finished lines since the last accepted START. The packer's line_done follows the out_last
+  // handshake by one cycle, so out_ready still reaches only the packer's registers.
+  logic [15:0] line_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_count <= 16'd0;
+    end else if (run_start) begin
+      line_count <= 16'd0;
+    end else if (line_done) begin
+      line_count <= line_count + 16'd1;
+    end
+  end
+
   // Read data
   logic [3:0]  latency;
   logic [3:0]  latency_low;
@@ -148,6 +164,7 @@ module config_regs (
       ADDR_FRACTION2: read_value = {8'd0, fraction_value[2]};
       ADDR_FRACTION3: read_value = {8'd0, fraction_value[3]};
       ADDR_LATENCY: read_value = {12'd0, latency};
+      ADDR_LINE_COUNT: read_value = line_count;
       default: read_value = 16'd0;
     endcase
   end

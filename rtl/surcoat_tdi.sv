@@ -581,6 +581,7 @@ module surcoat_tdi (
     .output_idle       (output_idle),
     .slice_latency_max (slice_latency_max),
     .mbist_busy        (mbist_busy),
+    .line_done         (line_done),
     .run_start         (run_start),
     .start_pending     (start_pending),
     .run_lines         (run_lines),

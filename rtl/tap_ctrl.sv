@@ -42,7 +42,7 @@ module tap_ctrl (
   localparam logic [3:0] IR_MBIST_CTRL = 4'b1000;
   localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
   localparam logic [3:0] IR_CAPTURE = 4'b0101;
-  localparam logic [31:0] IDCODE = 32'h15C7D001;
+  localparam logic [31:0] IDCODE = 32'h25C7D001;
   localparam int DR_BITS = 213;
 
   // Reset and synchronizers
