@@ -210,7 +210,7 @@ proc balance_leaves {tolerance} {
       balance clock_leaf $leaves $tolerance
     }
   }
-  return [lsort -unique $port_trees]
+  return [lsort -unique -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $port_trees]
 }
 
 # A buffer of the builder's that drives more than the fanout limit hands its loads, split by

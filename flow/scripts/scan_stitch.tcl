@@ -200,7 +200,7 @@ foreach partition $partitions {
     }
   }
 }
-foreach net [lsort -unique $freed] {
+foreach net [lsort -unique -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $freed] {
   set pins [$net getITerms]
   if {[llength $pins] == 1 && [llength [$net getBTerms]] == 0 && [[lindex $pins 0] isOutputSignal]} {
     set tie [[lindex $pins 0] getInst]

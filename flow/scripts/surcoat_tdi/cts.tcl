@@ -22,7 +22,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-foreach sram_net [lsort -unique $sram_nets] {
+foreach sram_net [lsort -unique -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $sram_nets] {
   set old_name [$sram_net getName]
   set clock_pins {}
   foreach pin [$sram_net getITerms] {
