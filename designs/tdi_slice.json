@@ -19,8 +19,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 9.523,
-      "target_ns": 9.523
+      "period_ns": 8.695,
+      "target_ns": 8.695
     }
   ],
   "reset": {

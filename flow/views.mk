@@ -148,9 +148,9 @@ VIEWS_SETUP_ARC := '/^    pin\("adc_valid"\)/ { inside = 1 } \
 
 views-selftest: $(VIEWS_FILES)
 	$(call views_damaged,period,surcoat_tdi/surcoat_tdi_func.sdc)
-	sed 's/^create_clock -name clk -period 9.5230 /create_clock -name clk -period 8.5230 /' \
+	sed 's/^create_clock -name clk -period 8.6950 /create_clock -name clk -period 7.6950 /' \
 	  $(VIEWS_DIR)/surcoat_tdi/surcoat_tdi_func.sdc > $(VIEWS_SELFTEST_DIR)/period/surcoat_tdi/surcoat_tdi_func.sdc
-	grep -q "^create_clock -name clk -period 8.5230 " $(VIEWS_SELFTEST_DIR)/period/surcoat_tdi/surcoat_tdi_func.sdc
+	grep -q "^create_clock -name clk -period 7.6950 " $(VIEWS_SELFTEST_DIR)/period/surcoat_tdi/surcoat_tdi_func.sdc
 	@if ( $(call views_pair,$(VIEWS_SELFTEST_DIR)/period,func_slow_1p08V_125C,$(VIEWS_SELFTEST_DIR)/period.check) ); then \
 	  echo "views check passed a clock period cut by 1 ns"; exit 1; fi
 	grep -q "^VIEWS FAIL surcoat_tdi func slow_1p08V_125C: setup .* over the tolerance" \

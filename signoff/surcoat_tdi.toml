@@ -13,7 +13,12 @@ workload = "test=tap,seed=10"
 from_ns = "mbist_start_ns"
 to_ns = "mbist_end_ns"
 
-# Power on the march at most 10% under release 1.0 (304.47 mW)
+# The 115 MHz grade: release 1.2's energy per cycle on the march plus 5%, that is
+# 263.23 mW x 115/105 x 1.05
 [[goal]]
 figure = "power_mw"
-max = 274.0
+max = 302.7
+
+[[goal]]
+figure = "period_ns"
+max = 8.695

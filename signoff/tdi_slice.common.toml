@@ -20,8 +20,8 @@ load_ff = 20
 [[timing.port]]
 name = "*"
 modes = ["func", "capture", "mbist"]
-input_ns = [0.0, 4.8]
-output_ns = [0.0, 4.8]
+input_ns = [0.0, 4.35]
+output_ns = [0.0, 4.35]
 driver = "sg13g2_buf_4"
 load_ff = 20
 

@@ -8,7 +8,12 @@ workload = "test=tap,seed=10"
 from_ns = "mbist_start_ns"
 to_ns = "mbist_end_ns"
 
-# Power on the march at most 10% under release 1.0 (64.69 mW)
+# The 115 MHz grade: release 1.2's energy per cycle on the march plus 5%, that is
+# 55.88 mW x 115/105 x 1.05
 [[goal]]
 figure = "power_mw"
-max = 58.2
+max = 64.3
+
+[[goal]]
+figure = "period_ns"
+max = 8.695

@@ -21,7 +21,7 @@ export ADDITIONAL_GDS = $(SRAM_VIEWS)/gds/$(SRAM).gds build/flow/tdi_slice/6_fin
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = sdc/surcoat_tdi/flow.sdc
-export ABC_CLOCK_PERIOD_IN_PS = 9523
+export ABC_CLOCK_PERIOD_IN_PS = 8695
 export ABC_AREA = 1
 
 # Floorplan: the partitions in a row along the north edge, the top's logic and SRAMs in the strip below

@@ -17,7 +17,7 @@ export ADDITIONAL_GDS = $(SRAM_VIEWS)/gds/$(SRAM).gds
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = sdc/tdi_slice/flow.sdc
-export ABC_CLOCK_PERIOD_IN_PS = 9523
+export ABC_CLOCK_PERIOD_IN_PS = 8695
 export ABC_AREA = 1
 
 # Floorplan: two SRAM columns with the ADC channel between the upper pair

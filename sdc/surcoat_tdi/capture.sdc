@@ -1,3 +1,3 @@
-# surcoat_tdi, scan capture at 105 MHz
+# surcoat_tdi, scan capture at 115 MHz
 set sdc_mode capture
 source sdc/surcoat_tdi/surcoat_tdi.sdc

@@ -1,3 +1,3 @@
-# surcoat_tdi, MBIST at 105 MHz
+# surcoat_tdi, MBIST at 115 MHz
 set sdc_mode mbist
 source sdc/surcoat_tdi/surcoat_tdi.sdc

@@ -3,7 +3,7 @@
 source /opt/signoff/sdc.tcl
 
 # Core clock
-set clock_period [dict get {func 9.523 capture 9.523 mbist 9.523 shift 40.0 flow 9.523} $sdc_mode]
+set clock_period [dict get {func 8.695 capture 8.695 mbist 8.695 shift 40.0 flow 8.695} $sdc_mode]
 create_clock -name clk -period $clock_period [get_ports clk]
 
 # Configuration ring and TAP, asynchronous to the core and to each other

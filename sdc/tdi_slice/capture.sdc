@@ -1,3 +1,3 @@
-# tdi_slice, scan capture at 105 MHz
+# tdi_slice, scan capture at 115 MHz
 set sdc_mode capture
 source sdc/tdi_slice/tdi_slice.sdc

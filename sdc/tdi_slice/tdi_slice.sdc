@@ -3,7 +3,7 @@
 source /opt/signoff/sdc.tcl
 
 # Core clock
-set clock_period [dict get {func 9.523 capture 9.523 mbist 9.523 shift 40.0 flow 9.523} $sdc_mode]
+set clock_period [dict get {func 8.695 capture 8.695 mbist 8.695 shift 40.0 flow 8.695} $sdc_mode]
 create_clock -name clk -period $clock_period [get_ports clk]
 set_clock_uncertainty -setup 0.3 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
@@ -61,8 +61,8 @@ if {$sdc_mode eq "shift"} {
   # The south ports meet registers of the top, so the period is shared about equally.
   set north_input 4.2
   set north_output 5.2
-  set south_input 4.8
-  set south_output 4.8
+  set south_input 4.35
+  set south_output 4.35
 }
 
 # ADC bus
