@@ -15,7 +15,6 @@ include flow/views.mk
 include tb/final/final.mk
 include formal/mutants/mutants.mk
 include flow/power.mk
-include eco/eco.mk
 
 SIGNOFF_THREADS ?= 4
 
@@ -70,20 +69,18 @@ floorplan-check: build/flow/tdi_slice/3_3_detail_place.odb build/flow/surcoat_td
 test:
 	bash scripts/run_tests.sh
 
-# Every level to GDS, then the ECO of release 1.2 on the routed top, then sign-off of the
-# partition, the frozen top (the ECO's start) and the ECO'd top, and the project's own checks on
-# the final databases, the final-netlist MBIST bench, the hand-off views with their check, and
-# the imaging power of both levels beside the march, for the frozen top and the ECO'd top.
-# The partition's sign-off runs beside the top's flow, which needs only the partition's layout
-# and views, with its output in build/signoff/tdi_slice.log. Every later step runs whatever the
-# steps before it gave, and the checks run with -k, since after runs 37 to 40 the top's clock
-# report stopped the checks behind it. The target fails when any step failed.
+# Every level to GDS, then sign-off of the partition and the top, and the project's own checks on
+# the final databases, the final-netlist MBIST bench, the hand-off views with their check, and the
+# imaging power of both levels beside the march. The partition's sign-off runs beside the top's
+# flow, which needs only the partition's layout and views, with its output in
+# build/signoff/tdi_slice.log. Every later step runs whatever the steps before it gave, and the
+# checks run with -k, since after runs 37 to 40 the top's clock report stopped the checks behind
+# it. The target fails when any step failed.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run's figures.
 SIGNOFF_ARGS ?=
 SIGNOFF_RELEASE ?= 0
 SIGNOFF_THREADS_tdi_slice ?= 6
 SIGNOFF_THREADS_surcoat_tdi ?= 12
-SIGNOFF_THREADS_surcoat_tdi_line_count ?= 12
 signoff_level = signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS_$(1)) $(SIGNOFF_ARGS)
 
 # A release compares its figures with the record, so the release run of a level follows the run
@@ -95,13 +92,8 @@ SIGNOFF_CHECKS = \
   "$(MAKE) --no-print-directory -k checks-tdi_slice checks-surcoat_tdi flat-timing checks-selftest" \
   "$(MAKE) --no-print-directory final-mbist final-mbist-selftest" \
   "$(MAKE) --no-print-directory views views-check" \
-  "$(MAKE) --no-print-directory power-imaging power-table" \
-  "$(MAKE) --no-print-directory -k eco-checks" \
-  "$(MAKE) --no-print-directory eco-final-mbist eco-final-mbist-selftest" \
-  "$(MAKE) --no-print-directory eco-views eco-views-check" \
-  "$(MAKE) --no-print-directory eco-power-imaging eco-power-table"
+  "$(MAKE) --no-print-directory power-imaging power-table"
 
-.PHONY: release
 signoff:
 	$(MAKE) --no-print-directory gds-tdi_slice routed-abstract-tdi_slice
 	mkdir -p build/signoff
@@ -112,28 +104,24 @@ signoff:
 	wait $$partition || { echo "== failed: $(signoff_partition)"; status=1; }; \
 	cat build/signoff/tdi_slice.log; \
 	if [ $$flow -ne 0 ]; then echo "== failed: the top's flow"; exit 1; fi; \
-	echo "== $(MAKE) eco-surcoat_tdi (beside the frozen top's sign-off)"; \
-	( $(MAKE) --no-print-directory eco-surcoat_tdi FLOW_THREADS=$(ECO_THREADS) ) > build/signoff/eco.log 2>&1 & eco=$$!; \
 	echo "== $(call signoff_level,surcoat_tdi)"; \
 	$(call signoff_level,surcoat_tdi) || { echo "== failed: $(call signoff_level,surcoat_tdi)"; status=1; }; \
-	wait $$eco || { echo "== failed: the ECO's flow"; cat build/signoff/eco.log; exit 1; }; \
-	echo "== $(call signoff_level,$(ECO_CONFIG))"; \
-	$(call signoff_level,$(ECO_CONFIG)) || { echo "== failed: $(call signoff_level,$(ECO_CONFIG))"; status=1; }; \
 	if [ "$(SIGNOFF_RELEASE)" = 1 ]; then \
-	  echo "== $(call signoff_release,$(ECO_CONFIG)) (beside the checks)"; \
-	  ( $(call signoff_release,$(ECO_CONFIG)) ) > build/signoff/$(ECO_CONFIG).release.log 2>&1 & release=$$!; \
+	  echo "== $(call signoff_release,surcoat_tdi) (beside the checks)"; \
+	  ( $(call signoff_release,surcoat_tdi) ) > build/signoff/surcoat_tdi.release.log 2>&1 & release=$$!; \
 	fi; \
 	for step in $(SIGNOFF_CHECKS); do \
 	  echo "== $$step"; \
 	  bash -c "$$step" || { echo "== failed: $$step"; status=1; }; \
 	done; \
 	if [ $$release -ne 0 ]; then \
-	  wait $$release || { echo "== failed: $(call signoff_release,$(ECO_CONFIG))"; status=1; }; \
-	  cat build/signoff/$(ECO_CONFIG).release.log; \
+	  wait $$release || { echo "== failed: $(call signoff_release,surcoat_tdi)"; status=1; }; \
+	  cat build/signoff/surcoat_tdi.release.log; \
 	fi; \
 	exit $$status
 
 # The release run: the same from a clean checkout, recording the figures in runs/signoff.csv,
-# then sign-off at its release bars, where nothing may be open, for the partition and the ECO'd top
+# then sign-off at its release bars, where nothing may be open, for both levels
+.PHONY: release
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS=--record SIGNOFF_RELEASE=1

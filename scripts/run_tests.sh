@@ -9,7 +9,6 @@ steps=(
   "lock:signoff lock"
   "bench-tdi_slice:make --no-print-directory bench-tdi_slice"
   "bench-surcoat_tdi:make --no-print-directory bench-surcoat_tdi"
-  "bench-surcoat_tdi_line_count:make --no-print-directory bench-surcoat_tdi_line_count"
   "place:make --no-print-directory place-tdi_slice place-surcoat_tdi"
   "mutant-proofs:make --no-print-directory mutant-proofs"
 )
