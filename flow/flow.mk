@@ -112,7 +112,8 @@ $(3)-$(1): $(FLOW_BUILD)/$(1)/$(2).odb
 endef
 
 # The GDS of the final level, and reports on the placed level: timing in every mode at the
-# slow corner, one session a mode, a picture, and the congestion map of a trial global route
+# slow corner, one session a mode, the worst setup paths by class, a picture, and the congestion
+# map of a trial global route
 define flow_reports
 $(FLOW_BUILD)/$(1)/6_final.gds: $(FLOW_BUILD)/$(1)/6_final.odb $(FLOW_GDS_INPUTS_$(1))
 	$(call flow_orfs,$(1)) do-gds
@@ -130,6 +131,12 @@ $(FLOW_BUILD)/$(1)/reports/timing.txt: $(FLOW_BUILD)/$(1)/timing.key | $(FLOW_BU
 
 .PHONY: timing-$(1)
 timing-$(1): $(FLOW_BUILD)/$(1)/reports/timing.txt
+
+$(FLOW_BUILD)/$(1)/reports/paths_$(FLOW_PLACED).txt: $(FLOW_DIR)/scripts/path_classes.tcl $(FLOW_BUILD)/$(1)/timing.key | $(FLOW_BUILD)/$(1)/$(FLOW_PLACED).odb
+	$(call flow_run,$(1),$(FLOW_DIR)/scripts/path_classes.tcl,paths,TIMING_STAGE=$(FLOW_PLACED))
+
+.PHONY: paths-$(1)
+paths-$(1): $(FLOW_BUILD)/$(1)/reports/paths_$(FLOW_PLACED).txt
 
 $(FLOW_BUILD)/$(1)/$(1)_placed.png: $(FLOW_DIR)/scripts/image.tcl $(FLOW_BUILD)/$(1)/$(FLOW_PLACED).key | $(FLOW_BUILD)/$(1)/$(FLOW_PLACED).odb
 	QT_QPA_PLATFORM=offscreen $(call flow_run,$(1),$(FLOW_DIR)/scripts/image.tcl,image,IMAGE_STAGE=$(FLOW_PLACED) IMAGE_NAME=placed)

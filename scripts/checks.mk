@@ -31,7 +31,7 @@ checks_lines = grep -v -e '^\[' -e '^ ' $(1)
 checks-tdi_slice: clock-report-tdi_slice tm2-spacing-tdi_slice final-flush-tdi_slice
 checks-surcoat_tdi: clock-report-surcoat_tdi tm2-spacing-surcoat_tdi final-flush-surcoat_tdi
 
-# Clock tree and utilization at both corners
+# Clock tree (arrival, skew and slew) and utilization at both corners
 clock-report-tdi_slice: $(CHECKS_DB_tdi_slice)
 clock-report-surcoat_tdi: $(CHECKS_DB_surcoat_tdi) $(CHECKS_LIBERTY_surcoat_tdi_slow_1p08V_125C) \
   $(CHECKS_LIBERTY_surcoat_tdi_fast_1p32V_m40C)
@@ -108,7 +108,7 @@ flat-timing-selftest: $(CHECKS_DB_tdi_slice)
 	grep "^FLAT FAIL.*port SCX not found" $(CHECKS_FLAT_TEST)/broken.log
 	@echo "flat timing fails on the missing parasitics and on the broken instance, as it should"
 
-# Clock report: a skew limit below the partition's skew, and parasitics that don't exist
+# Clock report: skew and slew limits below the partition's, and parasitics that don't exist
 CHECKS_CLOCK_TEST = $(CHECKS_BUILD)/selftest/clock
 clock_test = CLOCK_DB=$(CHECKS_DB_tdi_slice) CLOCK_CORNER=slow_1p08V_125C CLOCK_WORK=$(CHECKS_CLOCK_TEST) $(2) \
   openroad -no_splash -exit scripts/clock_report.tcl > $(CHECKS_CLOCK_TEST)/$(1).log 2>&1
@@ -118,9 +118,11 @@ clock-report-selftest: $(CHECKS_DB_tdi_slice)
 	mkdir -p $(CHECKS_CLOCK_TEST)
 	if $(call clock_test,skew,CLOCK_SKEW_LIMIT=0.05); then echo "clock report passed a skew over its limit"; exit 1; fi
 	grep "^CLOCK FAIL.*register skew .* is over the limit of 0.05 ns" $(CHECKS_CLOCK_TEST)/skew.log
+	if $(call clock_test,slew,CLOCK_SLEW_LIMIT=0.05); then echo "clock report passed a slew over its limit"; exit 1; fi
+	grep "^CLOCK FAIL.*slew .* ps at the registers is over the limit of 50 ps" $(CHECKS_CLOCK_TEST)/slew.log
 	if $(call clock_test,no_spef,CLOCK_SPEF=$(CHECKS_CLOCK_TEST)/none.spef); then echo "clock report passed without parasitics"; exit 1; fi
 	grep "^CLOCK FAIL.*missing .*none.spef" $(CHECKS_CLOCK_TEST)/no_spef.log
-	@echo "clock report fails on the skew limit and on the missing parasitics, as it should"
+	@echo "clock report fails on the skew and slew limits and on the missing parasitics, as it should"
 
 # TopMetal2 spacing: two 8 um lines 4 um apart must fail, 6 um apart must pass
 CHECKS_TM2_TEST = $(CHECKS_BUILD)/selftest/tm2

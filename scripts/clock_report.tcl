@@ -1,6 +1,6 @@
 # Clock tree and utilization of a level's database at one corner, in the functional mode.
 # Run from the project's root: CLOCK_DB=ODB CLOCK_CORNER=slow_1p08V_125C [CLOCK_SPEF=FILE | CLOCK_WORK=DIR]
-#   [CLOCK_LIBERTY=FILES] [CLOCK_SKEW_LIMIT=0.5] openroad -no_splash -exit scripts/clock_report.tcl
+#   [CLOCK_LIBERTY=FILES] [CLOCK_SKEW_LIMIT=0.5] [CLOCK_SLEW_LIMIT=0.15] openroad -no_splash -exit scripts/clock_report.tcl
 # Without CLOCK_SPEF a routed database is extracted into CLOCK_WORK, and a placed one estimated.
 
 set session ""
@@ -34,6 +34,7 @@ if {[catch {
 
 set corner $::env(CLOCK_CORNER)
 set limit [expr {[info exists ::env(CLOCK_SKEW_LIMIT)] ? $::env(CLOCK_SKEW_LIMIT) : 0.5}]
+set slew_limit [expr {[info exists ::env(CLOCK_SLEW_LIMIT)] ? $::env(CLOCK_SLEW_LIMIT) : 0.15}]
 
 # Standard-cell and SRAM views of the corner as the flow platform holds them, then the
 # partition's view at the top. The SRAM has no fast view at -40 C, so the fast corner takes its
@@ -56,6 +57,21 @@ read_db [require $::env(CLOCK_DB)]
 set block [ord::get_db_block]
 set level [$block getName]
 set session " $level $corner"
+
+# Worst slew, rising or falling, over a list of pins, in ns
+proc worst_slew {pins} {
+  set worst 0.0
+  foreach pin $pins {
+    foreach edge {rise fall} {
+      set slew [get_property $pin slew_max_$edge]
+      if {![string is double -strict $slew]} {
+        fail "no slew at [get_full_name $pin]"
+      }
+      set worst [expr {max($worst, $slew)}]
+    }
+  }
+  return $worst
+}
 
 # Parasitics: sign-off's extraction where given, else our own from the wires, else the placement
 set routed 0
@@ -150,7 +166,7 @@ if {![llength [lsearch -all -index 1 [dict keys $groups] registers]]} {
 }
 
 puts "Clock report of $level at $corner, func mode, parasitics $source"
-puts [format "%-14s %-18s %6s %9s %9s %9s %9s" clock sinks pins "min ns" "max ns" "mean ns" "skew ns"]
+puts [format "%-14s %-18s %6s %9s %9s %9s %9s %9s" clock sinks pins "min ns" "max ns" "mean ns" "skew ns" "slew ps"]
 set failures {}
 set insertion {}
 foreach key [lsort [dict keys $groups]] {
@@ -158,7 +174,12 @@ foreach key [lsort [dict keys $groups]] {
   set pins [dict get $groups $key]
   lassign [spread $pins] earliest latest mean
   set skew [expr {$latest - $earliest}]
-  puts [format "%-14s %-18s %6d %9.3f %9.3f %9.3f %9.3f" $clock $sink [llength $pins] $earliest $latest $mean $skew]
+  set slew [worst_slew $pins]
+  puts [format "%-14s %-18s %6d %9.3f %9.3f %9.3f %9.3f %9.1f" $clock $sink [llength $pins] $earliest $latest $mean $skew \
+    [expr {1000.0 * $slew}]]
+  if {$slew > $slew_limit} {
+    lappend failures "$clock slew [format %.1f [expr {1000.0 * $slew}]] ps at the $sink is over the limit of [format %.0f [expr {1000.0 * $slew_limit}]] ps"
+  }
   if {$sink eq "registers"} {
     lappend insertion "$clock [format %.3f $latest] ns"
     if {$skew > $limit} {
@@ -167,6 +188,26 @@ foreach key [lsort [dict keys $groups]] {
   }
 }
 puts "Insertion delay to the latest register: [join $insertion {, }]"
+
+# Slew at the inputs of the tree's own cells, reported beside the sinks' limit
+set tree_pins {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal] && ![dict exists $macros [[$pin getInst] getName]]} {
+      set cell_pin [get_pins -quiet [[$pin getInst] getName]/[[$pin getMTerm] getName]]
+      if {$cell_pin ne "" && ![get_property $cell_pin is_clock]} {
+        lappend tree_pins $cell_pin
+      }
+    }
+  }
+}
+if {[llength $tree_pins]} {
+  puts [format "Worst slew at the inputs of the tree's %d buffer, gate and mux pins: %.1f ps" [llength $tree_pins] \
+    [expr {1000.0 * [worst_slew $tree_pins]}]]
+}
 
 # Utilization: standard cells and macros over the core, fillers and taps aside
 set square [expr {double([$block getDbUnitsPerMicron]) ** 2}]
