@@ -1,6 +1,11 @@
-# Worst setup paths of a placed level at the slow corner, in the functional mode, sorted by class
+# Worst setup paths of a level at the slow corner, in the functional mode, sorted by class: with
+# ideal clocks on the placed level, and with the built tree from the clock-tree stage on
 source $::env(FLOW_SCRIPTS)/load.tcl
-read_stage $::env(TIMING_STAGE) sdc/$::env(DESIGN_NAME)/func.sdc
+set stage $::env(TIMING_STAGE)
+if {$stage ni {3_1_global_place 3_2_scan_stitch 3_3_detail_place}} {
+  set ::clock_tree_built 1
+}
+read_stage $stage sdc/$::env(DESIGN_NAME)/func.sdc
 estimate_parasitics -placement
 
 set block [ord::get_db_block]
@@ -65,9 +70,9 @@ foreach path $paths {
   dict lappend classes $class [list $slack [get_full_name $start] [get_full_name $end] $distance]
 }
 
-set report $::env(FLOW_BUILD)/reports/paths_$::env(TIMING_STAGE).txt
+set report $::env(FLOW_BUILD)/reports/paths_$stage.txt
 set out [open $report w]
-puts $out "== $::env(DESIGN_NAME) func, slow corner, $::env(TIMING_STAGE), worst setup path of each of [llength $paths] endpoints"
+puts $out "== $::env(DESIGN_NAME) func, slow corner, $stage, worst setup path of each of [llength $paths] endpoints"
 puts $out [format "%-22s %9s %9s %9s" class endpoints failing "worst ns"]
 foreach class [lsort [dict keys $classes]] {
   set entries [dict get $classes $class]
