@@ -68,7 +68,13 @@ export SPINE_STRAPS = 3
 # Wire estimates: the platform's layer capacitance with Metal5 and TopMetal1 fitted to the routed top
 export LAYER_RC_TCL = flow/surcoat_tdi/layer_rc.tcl
 
-# Placement
+# Placement. Global placement keeps each line intake in a box of 400 x 100 um under its
+# partition's line pins, the output path within 300 um of the realignment SRAMs' row, and the
+# ring, TAP, row sequencer and registers in the west 600 um (flow/scripts/surcoat_tdi/regions.tcl).
+export REGIONS_TCL = flow/scripts/surcoat_tdi/regions.tcl
+export REGION_INTAKE_SIZE = 400 100
+export REGION_OUTPUT_MARGIN = 300
+export REGION_CONTROL_WIDTH = 600
 export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
