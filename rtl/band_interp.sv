@@ -174,7 +174,26 @@ module band_interp (
     .gated_clk   (pipe_clk)
   );
 
-  assign product = 24'(diff_a * $signed({1'b0, fraction}));
+  // The fraction changes only at an accepted START, which needs the output path empty, so a
+  // copy held here one cycle later keeps the wire from the registers out of the multiplier
+  logic [7:0] fraction_held;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fraction_held <= 8'd0;
+    end else begin
+      fraction_held <= fraction;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(issue && fraction_held != fraction))
+        else $error("band_interp: column issued with a fraction that has not settled");
+    end
+  end
+
+  assign product = 24'(diff_a * $signed({1'b0, fraction_held}));
 
   always_ff @(posedge pipe_clk) begin
     base_a <= near;

@@ -7,6 +7,7 @@ module drain_control (
   input  logic          clk,
   input  logic          rst_n,
   input  logic          clear,
+  input  logic          scan_en,
   input  logic          round_valid,
   input  logic [3:0]    round_bands,
   output logic          round_done,
@@ -142,6 +143,23 @@ module drain_control (
     end
   end
 
+  // Words of the frame's slice, held from its second cycle for the writes of its last two. The
+  // intake keeps them until the frame's own release, so the slice multiplexer and the wires
+  // from the intakes stay out of the write cycles.
+  logic         words_clk;
+  logic [255:0] frame_words;
+
+  clock_gate u_words_gate (
+    .clk         (clk),
+    .enable      (busy && (phase == 2'd1)),
+    .test_enable (scan_en),
+    .gated_clk   (words_clk)
+  );
+
+  always_ff @(posedge words_clk) begin
+    frame_words <= slice_words;
+  end
+
   // Event landing, four cycles after the frame starts
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -173,11 +191,11 @@ module drain_control (
   assign frame_word = word;
   assign frame_read = output_round && !flushing;
   assign frame_write = flushing ? 3'd0 : round_bands[2:0];
-  assign write_words = slice_words[191:0];
+  assign write_words = frame_words[191:0];
 
   // Band 3 goes to its interpolator with the rank-0 read data of the frame
   assign band3_write = frame_end && output_round && !flushing;
-  assign band3_word = slice_words[255:192];
+  assign band3_word = frame_words[255:192];
 
   always_comb begin
     release_bands = 16'd0;

@@ -79,6 +79,7 @@ module surcoat_tdi (
   logic         overrun;
   logic         output_idle;
   logic [3:0]   slice_idle;
+  logic [3:0]   slice_idle_pin;
   logic [3:0]   slice_frame_error;
   logic [15:0]  slice_latency_max;
 
@@ -140,7 +141,7 @@ module surcoat_tdi (
     .mbist_fail       (slice_mbist_fail[3:0]),
     .mbist_fail_addr  (slice_mbist_fail_addr[39:0]),
     .ctl_clear        (run_start),
-    .stat_idle        (slice_idle[0]),
+    .stat_idle        (slice_idle_pin[0]),
     .stat_frame_error (slice_frame_error[0]),
     .stat_latency_max (slice_latency_max[3:0]),
     .scan_en          (scan_en),
@@ -173,7 +174,7 @@ module surcoat_tdi (
     .mbist_fail       (slice_mbist_fail[7:4]),
     .mbist_fail_addr  (slice_mbist_fail_addr[79:40]),
     .ctl_clear        (run_start),
-    .stat_idle        (slice_idle[1]),
+    .stat_idle        (slice_idle_pin[1]),
     .stat_frame_error (slice_frame_error[1]),
     .stat_latency_max (slice_latency_max[7:4]),
     .scan_en          (scan_en),
@@ -206,7 +207,7 @@ module surcoat_tdi (
     .mbist_fail       (slice_mbist_fail[11:8]),
     .mbist_fail_addr  (slice_mbist_fail_addr[119:80]),
     .ctl_clear        (run_start),
-    .stat_idle        (slice_idle[2]),
+    .stat_idle        (slice_idle_pin[2]),
     .stat_frame_error (slice_frame_error[2]),
     .stat_latency_max (slice_latency_max[11:8]),
     .scan_en          (scan_en),
@@ -239,7 +240,7 @@ module surcoat_tdi (
     .mbist_fail       (slice_mbist_fail[15:12]),
     .mbist_fail_addr  (slice_mbist_fail_addr[159:120]),
     .ctl_clear        (run_start),
-    .stat_idle        (slice_idle[3]),
+    .stat_idle        (slice_idle_pin[3]),
     .stat_frame_error (slice_frame_error[3]),
     .stat_latency_max (slice_latency_max[15:12]),
     .scan_en          (scan_en),
@@ -368,6 +369,7 @@ module surcoat_tdi (
     .clk           (clk),
     .rst_n         (rst_n_sync),
     .clear         (run_start),
+    .scan_en       (scan_en),
     .round_valid   (round_valid),
     .round_bands   (round_bands),
     .round_done    (round_done),
@@ -530,6 +532,27 @@ module surcoat_tdi (
     .line_done (line_done),
     .empty     (packer_empty)
   );
+
+  // Partition idle flags, registered at the top before they cross the strip. A partition
+  // leaves idle only on a descriptor or an MBIST start, which the top issues only after it has
+  // accepted a START or a march, so the flags lag by one cycle without letting either start
+  // meet a busy partition (checked below).
+  always_ff @(posedge clk or negedge rst_n_sync) begin
+    if (!rst_n_sync) begin
+      slice_idle <= 4'd0;
+    end else begin
+      slice_idle <= slice_idle_pin;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n_sync) begin
+      assert (!(run_start && !(&slice_idle_pin)))
+        else $error("surcoat_tdi: START accepted while a partition was busy");
+      assert (!(engine_start && !(&slice_idle_pin)))
+        else $error("surcoat_tdi: march started while a partition was busy");
+    end
+  end
 
   // Output path empty: intakes, frames in flight, interpolator queue and pipeline, packer
   always_ff @(posedge clk or negedge rst_n_sync) begin
