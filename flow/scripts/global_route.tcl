@@ -5,7 +5,7 @@ read_stage_corners 4_cts
 
 # A hardened partition's abstract carries no antenna values, so a net across its edge can break
 # the ratio unseen. Each net into a partition gets a diode beside the pin, and each gate that a
-# partition drives gets one beside it. Levels without partitions skip this.
+# partition drives gets one beside it. Levels without partitions skip this part.
 set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster $::env(ANTENNA_DIODE)]
 set diodes 0
@@ -37,8 +37,28 @@ foreach partition [$block getInsts] {
     }
   }
 }
-if {$diodes} {
-  puts "Partition pins: $diodes antenna diodes"
+set sram_diodes 0
+
+# An SRAM's clock net can run a long way on Metal3 before it joins its driver on Metal5, and the
+# kit's stricter antenna count then charges the gate behind A_CLK with that stretch alone (release
+# 1.1's top and partition). A diode beside each A_CLK pin, which A_BIST_CLK shares, protects it.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(SRAM)} {
+    continue
+  }
+  set pin [$inst findITerm A_CLK]
+  set net [$pin getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set diode [odb::dbInst_create $block $diode_master sram_clock_diode_[incr sram_diodes]]
+  set box [$pin getBBox]
+  $diode setLocation [$box xMin] [$box yMin]
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+}
+if {$diodes + $sram_diodes} {
+  puts "Antenna diodes: $diodes at partition pins, $sram_diodes at SRAM clock pins"
   global_connect
   set_placement_padding -global -left 1 -right 1
   detailed_placement

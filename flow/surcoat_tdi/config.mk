@@ -76,6 +76,8 @@ export REGION_INTAKE_SIZE = 400 100
 export REGION_OUTPUT_MARGIN = 300
 export REGION_CONTROL_WIDTH = 600
 export PLACE_DENSITY = 0.45
+# Fanout repair sizes its buffers by gain, else the fanout limit of 8 gives chains of sg13g2_buf_1
+export REPAIR_BUFFER_GAIN = 4.0
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export MIN_ROUTING_LAYER = Metal2
