@@ -92,7 +92,7 @@ module row_sequencer (
       if (line_done) begin
         lines_left <= lines_left - 16'd1;
       end
-      if (run_active && !periods_left && !period_busy && (lines_left == 16'd0)) begin
+      if (run_active && !periods_left && !period_busy && !handshake && !(|settle) && !desc_valid && (lines_left == 16'd0)) begin
         run_active <= 1'b0;
       end
     end
