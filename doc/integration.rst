@@ -101,7 +101,7 @@ Clocks and resets
      - pin
      - note
    * - ``clk``
-     - 105 MHz, 25 MHz in scan shift
+     - 115 MHz (8.695 ns), 25 MHz in scan shift
      - south, centre
      - core, MBIST and every SRAM
    * - ``ring_clk``
@@ -351,16 +351,16 @@ status add a few TCK cycles at each end.
 
    * - passes
      - ``clk`` cycles
-     - time at 105 MHz
+     - time at 115 MHz
    * - 1
      - 10,246
-     - 97.6 us
+     - 89.1 us
    * - 2
      - 20,486
-     - 195.1 us
+     - 178.1 us
    * - 1,023
      - 10,475,526
-     - 99.8 ms
+     - 91.1 ms
 
 While a march runs, the block requests no rows and takes no ADC beats, and a
 START is refused. A burn-in screen is therefore one load of MBIST_CTRL followed
@@ -372,7 +372,7 @@ Scan chains
 
 There are 24 chains, chain k from ``scan_in[k]`` to ``scan_out[k]``, one per
 tester channel. Shift runs at 25 MHz on ``clk`` with ``scan_en`` and
-``test_mode`` high, and capture at 105 MHz with ``scan_en`` low and
+``test_mode`` high, and capture at 115 MHz with ``scan_en`` low and
 ``test_mode`` high. The scan ports sit on the south edge under the partitions
 whose segments they feed.
 

@@ -29,7 +29,7 @@ Top-level ports
      - in
      - 1
      -
-     - core clock, 105 MHz
+     - core clock, 115 MHz
    * - ``rst_n``
      - in
      - 1
@@ -247,7 +247,7 @@ unchanged.
 
 An access whose header comes at least 16 ``ring_clk`` cycles after the header of
 the last accepted access is never refused with status ``10``, while ``clk`` runs
-at 105 MHz. Closer accesses may be refused. A packet cut short by a gap makes
+at 105 MHz or faster. Closer accesses may be refused. A packet cut short by a gap makes
 no access. The bytes that the node has already forwarded keep its changes (the
 status in the header and, for a read, the answer bytes), so the sender must treat
 a cut packet as lost whatever its status says.
