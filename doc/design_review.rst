@@ -327,3 +327,63 @@ Each is fixed in the plan, the specification or the ECO's scripts.
      - The specification and the integration notes say that only the TAP's
        IDCODE tells them apart at any time.
      - ``+test=tap``
+
+
+115 MHz grade
+=============
+
+The plan for the 115 MHz grade (design specification, sections Timing at 115 MHz
+and Top regions) and its RTL changes were reviewed by a reviewer who had no part
+in them and had the requirements, the plan, the interface and the RTL. S1 to S5
+are the findings. Each is fixed in the RTL or the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 26 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The last row request of a run (period N + 9, row 31, a dropped row) is
+       handshaken at edge H. RUN_ACTIVE falls at H + 1, the partitions take the
+       descriptor at H + 1 and lower ``stat_idle`` at H + 2, and the top's
+       registered copy falls at H + 3. A START or a march decided at H + 2 or
+       H + 3 is accepted while every partition holds a row to take. With the
+       flags unregistered the window was H + 2 alone. In a copy of the bench
+       with ``row_ready`` held before that request, both new assertions fire.
+     - minor
+     - RUN_ACTIVE falls only once the last descriptor has been sent
+       (``row_sequencer``). A decision from H + 1 to H + 6 is then refused.
+     - the two RTL assertions on START and march starts, in every run of the
+       bench; the reviewer's case passes all 12 bench runs with the fix
+   * - S2
+     - The SRAM read path's room at 105 MHz was quoted as 1.1 ns; 9.523 - 0.3 -
+       7.80 - 0.46 gives 0.96 ns.
+     - minor
+     - About 1.0 ns.
+     - this review
+   * - S3
+     - The reset lengths were still worked at 105 MHz. At 115 MHz 24 ``clk``
+       cycles are 208.7 ns, not 228.6 ns, and the margin over 4 ``tap_tck``
+       cycles falls from 28.6 to 8.7 ns. 4 ``ring_clk`` and 4 ``tap_tck`` cycles
+       are 18.4 and 23.0 ``clk`` cycles.
+     - minor
+     - The figures at 115 MHz. The conclusions hold.
+     - ``+test=reset_min``
+   * - S4
+     - The plan said a START decided just after the partitions go idle comes one
+       cycle later. It is refused: the top's busy flag falls at edge B, and a
+       START decided at B + 1 sets START_REFUSED, where release 1.2 took it.
+     - minor
+     - The specification and STATUS.IDLE say so. Software waits for
+       STATUS.IDLE before a START.
+     - ``+test=warmup``, which writes START once STATUS.IDLE reads 1
+   * - S5
+     - The plan said the last period requests only dropped rows. Row 3 of
+       period N + 9 is band 3, stage 7 of line N - 1, and it is kept.
+     - minor
+     - The sentence is replaced by the descriptor rule of S1.
+     - ``+test=workload``

@@ -353,8 +353,9 @@ not 0. The TAP's IDCODE tells them apart at any time.
      - RUN_ACTIVE
      - RO
      - set by an accepted START. It falls once ``out_last`` of line N - 1 and
-       all 32 requests of the last period N + 9 have been accepted, whichever
-       comes later. A START is refused until then.
+       all 32 requests of the last period N + 9 have been accepted and the last
+       descriptor has been sent to the partitions, whichever comes later. A
+       START is refused until then.
    * - 1
      - START_REFUSED
      - W1C
@@ -374,7 +375,9 @@ not 0. The TAP's IDCODE tells them apart at any time.
    * - 9
      - IDLE
      - RO
-     - every partition reports ``stat_idle`` and the output path is empty
+     - every partition reported ``stat_idle`` at the previous ``clk`` edge and
+       the output path is empty. A START or a march is accepted only while
+       this bit is set.
 
 A W1C bit clears where a 1 is written. When the event that sets it comes in the
 same cycle as the clearing write, the bit stays set.
