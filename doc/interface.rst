@@ -29,7 +29,7 @@ Top-level ports
      - in
      - 1
      -
-     - core clock, 105 MHz
+     - core clock, 115 MHz
    * - ``rst_n``
      - in
      - 1
@@ -247,7 +247,7 @@ unchanged.
 
 An access whose header comes at least 16 ``ring_clk`` cycles after the header of
 the last accepted access is never refused with status ``10``, while ``clk`` runs
-at 105 MHz. Closer accesses may be refused. A packet cut short by a gap makes
+at 105 MHz or faster. Closer accesses may be refused. A packet cut short by a gap makes
 no access. The bytes that the node has already forwarded keep its changes (the
 status in the header and, for a read, the answer bytes), so the sender must treat
 a cut packet as lost whatever its status says.
@@ -353,8 +353,9 @@ not 0. The TAP's IDCODE tells them apart at any time.
      - RUN_ACTIVE
      - RO
      - set by an accepted START. It falls once ``out_last`` of line N - 1 and
-       all 32 requests of the last period N + 9 have been accepted, whichever
-       comes later. A START is refused until then.
+       all 32 requests of the last period N + 9 have been accepted and the last
+       descriptor has been sent to the partitions, whichever comes later. A
+       START is refused until then.
    * - 1
      - START_REFUSED
      - W1C
@@ -374,7 +375,9 @@ not 0. The TAP's IDCODE tells them apart at any time.
    * - 9
      - IDLE
      - RO
-     - every partition reports ``stat_idle`` and the output path is empty
+     - every partition reported ``stat_idle`` at the previous ``clk`` edge and
+       the output path is empty. A START or a march is accepted only while
+       this bit is set.
 
 A W1C bit clears where a 1 is written. When the event that sets it comes in the
 same cycle as the clearing write, the bit stays set.
