@@ -13,6 +13,7 @@ module drain_control (
   output logic          round_done,
   input  logic [15:0]   held,
   input  logic [1023:0] words,
+  input  logic [3:0]    intake_selected,
   output logic [15:0]   release_bands,
   output logic          frame_active,
   output logic [1:0]    frame_phase,
@@ -57,7 +58,8 @@ module drain_control (
   logic [1:0]   land_kind [4];
 
   assign output_round = round_bands[3];
-  assign slice_words = words[256*slice +: 256];
+  // Only the intake of the frame's slice presents its words
+  assign slice_words = words[255:0] | words[511:256] | words[767:512] | words[1023:768];
   assign group_ready = flushing || held_ready;
 
   // The queue holds two events. Count what it will hold after this cycle's landing and pop.
@@ -158,6 +160,13 @@ module drain_control (
 
   always_ff @(posedge words_clk) begin
     frame_words <= slice_words;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(busy && (phase == 2'd1) && (intake_selected != (4'd1 << slice))))
+        else $error("drain_control: frame words loaded with intake selects %b for slice %0d", intake_selected, slice);
+    end
   end
 
   // Event landing, four cycles after the frame starts

@@ -285,10 +285,14 @@ module surcoat_tdi (
   // Drain intake
   logic [15:0]   held;
   logic [1023:0] held_words;
+  logic [3:0]    intake_selected;
+  logic [1:0]    frame_slice;
   logic [15:0]   release_bands;
   logic [3:0]    intake_empty;
 
-  line_intake u_intake0 (
+  line_intake #(
+    .INDEX (0)
+  ) u_intake0 (
     .clk           (clk),
     .rst_n         (rst_n_sync),
     .clear         (run_start),
@@ -299,11 +303,15 @@ module surcoat_tdi (
     .line_band     (line_band[1:0]),
     .held          (held[3:0]),
     .words         (held_words[255:0]),
+    .frame_slice   (frame_slice),
+    .selected      (intake_selected[0]),
     .release_bands (release_bands[3:0]),
     .empty         (intake_empty[0])
   );
 
-  line_intake u_intake1 (
+  line_intake #(
+    .INDEX (1)
+  ) u_intake1 (
     .clk           (clk),
     .rst_n         (rst_n_sync),
     .clear         (run_start),
@@ -314,11 +322,15 @@ module surcoat_tdi (
     .line_band     (line_band[3:2]),
     .held          (held[7:4]),
     .words         (held_words[511:256]),
+    .frame_slice   (frame_slice),
+    .selected      (intake_selected[1]),
     .release_bands (release_bands[7:4]),
     .empty         (intake_empty[1])
   );
 
-  line_intake u_intake2 (
+  line_intake #(
+    .INDEX (2)
+  ) u_intake2 (
     .clk           (clk),
     .rst_n         (rst_n_sync),
     .clear         (run_start),
@@ -329,11 +341,15 @@ module surcoat_tdi (
     .line_band     (line_band[5:4]),
     .held          (held[11:8]),
     .words         (held_words[767:512]),
+    .frame_slice   (frame_slice),
+    .selected      (intake_selected[2]),
     .release_bands (release_bands[11:8]),
     .empty         (intake_empty[2])
   );
 
-  line_intake u_intake3 (
+  line_intake #(
+    .INDEX (3)
+  ) u_intake3 (
     .clk           (clk),
     .rst_n         (rst_n_sync),
     .clear         (run_start),
@@ -344,6 +360,8 @@ module surcoat_tdi (
     .line_band     (line_band[7:6]),
     .held          (held[15:12]),
     .words         (held_words[1023:768]),
+    .frame_slice   (frame_slice),
+    .selected      (intake_selected[3]),
     .release_bands (release_bands[15:12]),
     .empty         (intake_empty[3])
   );
@@ -351,7 +369,6 @@ module surcoat_tdi (
   // Drain control
   logic         frame_active;
   logic [1:0]   frame_phase;
-  logic [1:0]   frame_slice;
   logic [6:0]   frame_word;
   logic         frame_read;
   logic [2:0]   frame_write;
@@ -375,6 +392,7 @@ module surcoat_tdi (
     .round_done    (round_done),
     .held          (held),
     .words         (held_words),
+    .intake_selected (intake_selected),
     .release_bands (release_bands),
     .frame_active  (frame_active),
     .frame_phase   (frame_phase),

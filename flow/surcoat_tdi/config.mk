@@ -69,12 +69,9 @@ export SPINE_STRAPS = 3
 export LAYER_RC_TCL = flow/surcoat_tdi/layer_rc.tcl
 
 # Placement. Global placement keeps each line intake in a box of 400 x 100 um under its
-# partition's line pins, the output path within 300 um of the realignment SRAMs' row, and the
-# ring, TAP, row sequencer and registers in the west 600 um (flow/scripts/surcoat_tdi/regions.tcl).
+# partition's line pins (flow/scripts/surcoat_tdi/regions.tcl).
 export REGIONS_TCL = flow/scripts/surcoat_tdi/regions.tcl
 export REGION_INTAKE_SIZE = 400 100
-export REGION_OUTPUT_MARGIN = 300
-export REGION_CONTROL_WIDTH = 600
 export PLACE_DENSITY = 0.45
 # Fanout repair sizes its buffers by gain, else the fanout limit of 8 gives chains of sg13g2_buf_1
 export REPAIR_BUFFER_GAIN = 4.0

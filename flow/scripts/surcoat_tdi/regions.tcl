@@ -1,8 +1,9 @@
 # Placement regions of the top's logic by data flow, for global placement only: each line intake
-# under the south pins of the partition that feeds it, the output path (drain, realignment pins,
-# interpolators, packer, top MBIST engine) around the realignment SRAMs, and the ring, TAP, row
-# sequencer and registers at the west end, beside their ports. Every box is found from the
-# placed partitions and SRAMs.
+# and its partition's registered idle flag in a box under the line_data pins of the partition
+# that feeds it, found from the placed partitions. The rest of the top's logic is left free and
+# gathers around the realignment SRAMs and the output port by its connections. With the output
+# path and the control units also held in regions of their own (3.3 mm and 0.6 mm wide), global
+# placement spread each interpolator over its region, and the placed top read -2.99 ns.
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 proc um {value} {
@@ -13,24 +14,17 @@ proc box_um {box} {
     [expr {[$box xMax] / double($::micron)}] [expr {[$box yMax] / double($::micron)}]]
 }
 
-set core [box_um [$block getCoreArea]]
-lassign $core core_left core_bottom core_right core_top
 set halo $::env(MACRO_HALO)
 
-# Partitions and realignment SRAMs by query
+# Partitions by query
 set partitions {}
-set srams {}
 foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {$master eq $::env(PARTITION) && [regexp {^u_slice(\d)$} [$inst getName] -> index]} {
+  if {[[$inst getMaster] getName] eq $::env(PARTITION) && [regexp {^u_slice(\d)$} [$inst getName] -> index]} {
     dict set partitions $index $inst
   }
-  if {$master eq $::env(SRAM)} {
-    lappend srams $inst
-  }
 }
-if {[dict size $partitions] != 4 || [llength $srams] != 3} {
-  error "regions: expected four partitions and three SRAMs"
+if {[dict size $partitions] != 4} {
+  error "regions: expected four partitions"
 }
 set strip_top [lindex [box_um [[dict get $partitions 0] getBBox]] 1]
 
@@ -51,25 +45,6 @@ dict for {index partition} $partitions {
     [expr {$centre + $intake_width / 2.0}] $intake_top]
   dict set regions intake$index members [list "u_intake$index.*" [format {slice_idle\[%d\]*} $index]]
 }
-
-# Output path: from the west to the east SRAM with a margin, below the intakes
-set sram_left $core_right
-set sram_right $core_left
-foreach sram $srams {
-  lassign [box_um [$sram getBBox]] left bottom right top
-  set sram_left [expr {min($sram_left, $left)}]
-  set sram_right [expr {max($sram_right, $right)}]
-}
-set margin $::env(REGION_OUTPUT_MARGIN)
-dict set regions output box [list [expr {$sram_left - $margin}] $core_bottom [expr {$sram_right + $margin}] \
-  [expr {$intake_bottom - $halo}]]
-dict set regions output members {u_drain_control.* u_realign_buffer.* u_interp_control.* u_interp?.* u_out_packer.* \
-  u_mbist_engine.*}
-
-# Control at the west end
-dict set regions control box [list $core_left $core_bottom [expr {$core_left + $::env(REGION_CONTROL_WIDTH)}] $intake_top]
-dict set regions control members {u_ring_node.* u_config_regs.* u_tap_ctrl.* u_mbist_ctrl.* u_row_sequencer.* \
-  u_core_reset_sync.*}
 
 # Regions and their groups. A cell joins the first region whose pattern matches its name
 # without the escapes.
