@@ -244,3 +244,23 @@ proc split_clock_fanout {limit} {
   }
   puts "Clock buffers over a fanout of $limit: $split buffers added"
 }
+
+# Each SRAM's clock pins (A_CLK, A_BIST_CLK) behind a buffer of their own, placed at A_CLK. The
+# net that they are handed up to can run a few hundred um to the SRAM, and its slew there reached
+# 198 ps at the slow corner in release 1.2's partition.
+proc buffer_sram_clocks {master buffer} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master} {
+      continue
+    }
+    set pins [list [get_pins [$inst getName]/A_CLK] [get_pins [$inst getName]/A_BIST_CLK]]
+    set box [[$inst findITerm A_CLK] getBBox]
+    set place [list [expr {double([$box xMin]) / $::dbu}] [expr {double([$box yMin]) / $::dbu}]]
+    incr count
+    insert_buffer -buffer_cell $buffer -load_pins $pins -location $place \
+      -buffer_name sram_clkbuf_$count -net_name sram_clknet_$count
+  }
+  puts "SRAM clock pins behind $count buffers of their own"
+}

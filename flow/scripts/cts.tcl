@@ -103,6 +103,7 @@ foreach sram_net [lsort -unique -command {apply {{a b} {string compare [$a getNa
 # Leaf buffers sized to their registers, then each tree's leaves and each gate's branch aligned
 source $::env(FLOW_SCRIPTS)/clock_sizing.tcl
 source $::env(FLOW_SCRIPTS)/clock_balance.tcl
+buffer_sram_clocks $::env(SRAM) $::env(CLOCK_BRANCH_BUFFER)
 estimate_parasitics -placement
 split_clock_fanout $::env(CTS_CLUSTER_SIZE)
 split_branch_registers clkbuf_*

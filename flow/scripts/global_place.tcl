@@ -32,6 +32,35 @@ foreach entry $constant_inputs {
   unset_case_analysis [get_ports $port]
 }
 buffer_ports
+
+# A partition drives its outputs through small buffers that the top's repair neither sizes nor
+# buffers, and in the trial at 8.695 ns a routed line_data net of 1.6 mm reached 4.7 ns of slew.
+# Each partition output gets a buffer of its own beside its pin (PARTITION_OUTPUT_BUFFER).
+if {[info exists ::env(PARTITION_OUTPUT_BUFFER)]} {
+  set block [ord::get_db_block]
+  set partition_outputs 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(PARTITION)} {
+      continue
+    }
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {![$pin isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        continue
+      }
+      set box [$pin getBBox]
+      set place [list [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}] \
+        [expr {[$box yMin] / double([$block getDbUnitsPerMicron])}]]
+      incr partition_outputs
+      insert_buffer -net [get_nets [$net getName]] -buffer_cell $::env(PARTITION_OUTPUT_BUFFER) -location $place \
+        -buffer_name partition_output_$partition_outputs -net_name partition_output_net_$partition_outputs
+    }
+  }
+  puts "Partition outputs: $partition_outputs buffers"
+}
 set repair_args {-match_cell_footprint}
 if {[info exists ::env(REPAIR_BUFFER_GAIN)]} {
   lappend repair_args -buffer_gain $::env(REPAIR_BUFFER_GAIN)

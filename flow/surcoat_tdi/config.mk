@@ -76,6 +76,9 @@ export REGION_INTAKE_SIZE = 400 100
 export REGION_OUTPUT_MARGIN = 300
 export REGION_CONTROL_WIDTH = 600
 export PLACE_DENSITY = 0.45
+# Partition outputs are driven by sg13g2_buf_2 inside the partition, so each gets a buffer
+# at its pin (flow/scripts/global_place.tcl)
+export PARTITION_OUTPUT_BUFFER = sg13g2_buf_8
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export MIN_ROUTING_LAYER = Metal2

@@ -92,6 +92,7 @@ foreach sram_net [lsort -unique -command {apply {{a b} {string compare [$a getNa
   set names [lsort -unique [lmap pin $clock_pins {[$pin getInst] getName}]]
   puts "[join $names {, }]: clock pins moved from $old_name to [$net getName], $removed buffers removed"
 }
+buffer_sram_clocks $::env(SRAM) $::env(CLOCK_BRANCH_BUFFER)
 
 set_placement_padding -global -left 1 -right 1
 detailed_placement
