@@ -75,6 +75,9 @@ export REGION_INTAKE_SIZE = 400 100
 export PLACE_DENSITY = 0.45
 # Fanout repair sizes its buffers by gain, else the fanout limit of 8 gives chains of sg13g2_buf_1
 export REPAIR_BUFFER_GAIN = 4.0
+# Partition outputs are driven by sg13g2_buf_2 inside the partition, so each gets a buffer
+# at its pin (flow/scripts/global_place.tcl)
+export PARTITION_OUTPUT_BUFFER = sg13g2_buf_8
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export MIN_ROUTING_LAYER = Metal2
