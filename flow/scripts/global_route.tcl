@@ -98,6 +98,28 @@ check_antennas -report_file $reports/5_1_antennas.rpt
 
 estimate_parasitics -global_routing
 report_corner_slack "Global route repaired"
+
+# Legalizing the repair's buffers can move one a few hundred um, off a net that crosses a
+# partition, and the incremental routes of the moved cells then decide the routed timing: in the
+# trial at 8.695 ns the repair reached +0.018 ns and the routes after legalization and the diodes
+# read -2.660 ns, against -2.340 ns once routed (run 126). The setup misses on those routes are
+# repaired once more, with the diodes' nets routed again where the repair changed them.
+if {[sta::worst_slack_cmd max] < 0} {
+  global_route -start_incremental
+  set_placement_padding -global -left 1 -right 1
+  repair_design -match_cell_footprint -slew_margin 20 -cap_margin 40
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
+    -match_cell_footprint -verbose
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/5_1_congestion_second.rpt
+  repair_antennas $::env(ANTENNA_DIODE) -iterations 2 -ratio_margin 20
+  check_placement -verbose
+  set_placement_padding -global -left 0 -right 0
+  check_antennas -report_file $reports/5_1_antennas.rpt
+  estimate_parasitics -global_routing
+  report_corner_slack "Global route after the second repair"
+}
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3
 report_clock_skew -setup -scenes slow
 report_clock_skew -hold -scenes fast
 report_design_area
