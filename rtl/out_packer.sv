@@ -1,6 +1,6 @@
 // Output packer: one word per column, {band 3, band 2, band 1, band 0}, on registered outputs.
 // A skid register takes the column that is in flight when out_ready falls, so in_ready is a
-// register and out_ready only reaches the output and skid registers.
+// register and out_ready only reaches the output registers and the skid flag.
 module out_packer (
   input  logic        clk,
   input  logic        rst_n,
@@ -59,8 +59,11 @@ module out_packer (
     end
   end
 
+  // The skid register takes every column that arrives while it is empty, so out_ready, whose
+  // budget leaves 3.6 ns inside, reaches only the flags and the output registers. Its content is
+  // used only once skid_valid is set, in the cycle that it was loaded.
   always_ff @(posedge clk) begin
-    if (!output_free && in_valid && !skid_valid) begin
+    if (in_valid && !skid_valid) begin
       skid_data <= in_data;
       skid_first <= in_first;
       skid_last <= in_last;

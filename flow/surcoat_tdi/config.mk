@@ -92,14 +92,16 @@ export UPPER_LAYER_ADJUSTMENT = 0.10
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 300
 # Branches of buf_8 and leaves of buf_4 from the builder, then each leaf sized to its registers
-# at 16 fF of load per unit of drive, and the leaves of each tree aligned within 0.1 ns
+# at 12 fF of load per unit of drive, and the leaves of each tree aligned within 0.1 ns. At 16 fF
+# the registers' clock-pin slew at the slow corner was 164 ps in release 1.1, against the clock
+# report's 150 ps.
 export CLOCK_BUFFERS = sg13g2_buf_4 sg13g2_buf_8
 export CLOCK_BRANCH_BUFFER = sg13g2_buf_8
 export CLOCK_LEAF_BUFFER = sg13g2_buf_4
-export CLOCK_LEAF_LOAD = 16
+export CLOCK_LEAF_LOAD = 12
 export CLOCK_LEAF_TOLERANCE = 0.1
-# Node buffers at 12 fF of load per unit of drive
-export CLOCK_NODE_LOAD = 12
+# Node buffers at 10 fF of load per unit of drive
+export CLOCK_NODE_LOAD = 10
 
 # The ring domain in test mode (flow/scripts/surcoat_tdi/test_clock.tcl): the test clock mux's
 # clk input is moved up the core tree to the core registers' mean arrival, and each ring input
