@@ -81,7 +81,9 @@ module surcoat_tdi (
   logic [3:0]   slice_idle;
   logic [3:0]   slice_idle_pin;
   logic [3:0]   slice_frame_error;
+  logic [3:0]   slice_frame_error_pin;
   logic [15:0]  slice_latency_max;
+  logic [15:0]  slice_latency_max_pin;
 
   // MBIST
   logic         mbist_busy;
@@ -142,8 +144,8 @@ module surcoat_tdi (
     .mbist_fail_addr  (slice_mbist_fail_addr[39:0]),
     .ctl_clear        (run_start),
     .stat_idle        (slice_idle_pin[0]),
-    .stat_frame_error (slice_frame_error[0]),
-    .stat_latency_max (slice_latency_max[3:0]),
+    .stat_frame_error (slice_frame_error_pin[0]),
+    .stat_latency_max (slice_latency_max_pin[3:0]),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
     .scan_in          (6'd0),
@@ -175,8 +177,8 @@ module surcoat_tdi (
     .mbist_fail_addr  (slice_mbist_fail_addr[79:40]),
     .ctl_clear        (run_start),
     .stat_idle        (slice_idle_pin[1]),
-    .stat_frame_error (slice_frame_error[1]),
-    .stat_latency_max (slice_latency_max[7:4]),
+    .stat_frame_error (slice_frame_error_pin[1]),
+    .stat_latency_max (slice_latency_max_pin[7:4]),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
     .scan_in          (6'd0),
@@ -208,8 +210,8 @@ module surcoat_tdi (
     .mbist_fail_addr  (slice_mbist_fail_addr[119:80]),
     .ctl_clear        (run_start),
     .stat_idle        (slice_idle_pin[2]),
-    .stat_frame_error (slice_frame_error[2]),
-    .stat_latency_max (slice_latency_max[11:8]),
+    .stat_frame_error (slice_frame_error_pin[2]),
+    .stat_latency_max (slice_latency_max_pin[11:8]),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
     .scan_in          (6'd0),
@@ -241,8 +243,8 @@ module surcoat_tdi (
     .mbist_fail_addr  (slice_mbist_fail_addr[159:120]),
     .ctl_clear        (run_start),
     .stat_idle        (slice_idle_pin[3]),
-    .stat_frame_error (slice_frame_error[3]),
-    .stat_latency_max (slice_latency_max[15:12]),
+    .stat_frame_error (slice_frame_error_pin[3]),
+    .stat_latency_max (slice_latency_max_pin[15:12]),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
     .scan_in          (6'd0),
@@ -551,16 +553,31 @@ module surcoat_tdi (
     .empty     (packer_empty)
   );
 
-  // Partition idle flags, registered at the top before they cross the strip. A partition
-  // leaves idle only on a descriptor or an MBIST start, which the top issues only after it has
-  // accepted a START or a march, so the flags lag by one cycle without letting either start
-  // meet a busy partition (checked below).
-  always_ff @(posedge clk or negedge rst_n_sync) begin
-    if (!rst_n_sync) begin
-      slice_idle <= 4'd0;
-    end else begin
-      slice_idle <= slice_idle_pin;
+  // Partition status, registered at the top under each partition before it crosses the strip.
+  // A partition leaves idle only on a descriptor or an MBIST start, which the top issues only
+  // after it has accepted a START or a march, so the idle flags lag by one cycle without letting
+  // either start meet a busy partition (checked below). The frame error and latency flags are
+  // read through the ring, several cycles after they change.
+  for (genvar p = 0; p < 4; p++) begin : g_status
+    logic       idle;
+    logic       frame_error;
+    logic [3:0] latency_max;
+
+    always_ff @(posedge clk or negedge rst_n_sync) begin
+      if (!rst_n_sync) begin
+        idle <= 1'b0;
+        frame_error <= 1'b0;
+        latency_max <= 4'd0;
+      end else begin
+        idle <= slice_idle_pin[p];
+        frame_error <= slice_frame_error_pin[p];
+        latency_max <= slice_latency_max_pin[4*p +: 4];
+      end
     end
+
+    assign slice_idle[p] = idle;
+    assign slice_frame_error[p] = frame_error;
+    assign slice_latency_max[4*p +: 4] = latency_max;
   end
 
   always_ff @(posedge clk) begin

@@ -1,5 +1,5 @@
 # Placement regions of the top's logic by data flow, for global placement only: each line intake
-# and its partition's registered idle flag in a box under the line_data pins of the partition
+# and its partition's registered status in a box under the line_data pins of the partition
 # that feeds it, found from the placed partitions. The rest of the top's logic is left free and
 # gathers around the realignment SRAMs and the output port by its connections. With the output
 # path and the control units also held in regions of their own (3.3 mm and 0.6 mm wide), global
@@ -43,7 +43,7 @@ dict for {index partition} $partitions {
   set centre [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
   dict set regions intake$index box [list [expr {$centre - $intake_width / 2.0}] $intake_bottom \
     [expr {$centre + $intake_width / 2.0}] $intake_top]
-  dict set regions intake$index members [list "u_intake$index.*" [format {slice_idle\[%d\]*} $index]]
+  dict set regions intake$index members [list "u_intake$index.*" [format {g_status\[%d\].*} $index]]
 }
 
 # Regions and their groups. A cell joins the first region whose pattern matches its name
