@@ -1,0 +1,110 @@
+The 115 MHz grade: trial at 8.695 ns, path classes and the fixes
+================================================================
+
+Release 2.0 runs ``clk`` at 8.695 ns with release 1.2's function. Before any change to the RTL
+or the floorplan we ran release 1.2's design at the new period through the whole flow: the
+partition to its final level (run 125) and the top to its routed and extracted level (run 126),
+both at commit 18d0f40, which changes only the period, the partition's south port budgets
+(4.35 ns each way) and the configurations' goals. The flow's stages ran with 8 and 12 threads.
+
+**Placed timing.** At the slow corner with ideal clocks, scan flops, clock gates, the 5% derates
+and 0.3 ns of uncertainty (``make timing-LEVEL``):
+
+.. code-block:: text
+
+   == tdi_slice func, slow corner, placed
+   worst setup slack 0.023 ns, total negative 0.000 ns
+   == surcoat_tdi func, slow corner, placed
+   worst setup slack -0.018 ns, total negative -0.036 ns
+
+Shift, capture and mbist read the same or better (+16.73 and +12.92 ns in shift). Both levels
+are well within the 5% of the period (-0.43 ns) that the speed grade asks for at placement.
+
+**Path classes.** ``make paths-LEVEL`` takes the worst setup path of every endpoint and sorts it
+by the kind of its two ends. The top was also read on its clock-tree stage, with the built tree
+and placement parasitics.
+
+.. code-block:: text
+
+   == tdi_slice func, slow corner, 3_3_detail_place, worst setup path of each of 9041 endpoints
+   SRAM access                 1128         0     0.023
+   inside the partition        7464         0     0.109
+   ports                        449         0     1.077
+   == surcoat_tdi func, slow corner, 4_cts, worst setup path of each of 10809 endpoints
+   SRAM access                  654         0     0.629
+   across the strip            1194         3    -0.005
+   partition to top            1311        31    -0.913
+   ports                        764         0     0.049
+   top logic, local            6770         0     0.051
+   top to partition             116         0     0.975
+
+The worst paths of each class on the top's tree:
+
+.. code-block:: text
+
+   partition to top   -0.913  4883 um  u_slice0/stat_idle -> u_config_regs.run_fraction[6]$_DFFE_PN0P_/D
+   across the strip   -0.005  1875 um  u_config_regs.run_fraction[11]$_DFFE_PN0P_/Q -> u_interp1.product_b[15]$_DFF_P_/D
+   across the strip   -0.003  1820 um  u_out_packer.skid_valid$_DFFE_PN0P_/Q -> u_interp3.current[16]$_DFFE_PP_/D
+   top logic, local   +0.051   429 um  u_drain_control.frame_slice[1]$_DFFE_PN0P_/Q -> u_realign_buffer.g_pins[1].din[52]$_DFF_P_/D
+   SRAM access        +0.629   848 um  u_realign_buffer.u_realign2.u_macro/A_DOUT[63] -> u_mbist_engine.dout_capture[191]$_DFF_P_/D
+   ports              +0.049  1657 um  row_sync -> u_row_sequencer.period[15]$_DFFE_PN0P_/D
+
+The placed top's logic bunched mid-strip: the four line intakes had their median at x = 3.8 mm,
+2.8 mm from ``u_slice0``'s and ``u_slice3``'s line pins, and the interpolators sat 1.3 to 1.8 mm
+from the packer. The layout picture of the placed trial top is ``images/surcoat_tdi_trial_placed.png``.
+
+**The partition closes as it is.** Run 125 went through every stage at 8.695 ns: +0.012 ns after
+the clock tree, +0.077 ns after the global route's repair, +0.123 ns routed and extracted, and
++0.067 ns setup and +0.076 ns hold on its final level. Its SRAMs are clocked 1.1 ns ahead of the
+registers that capture DOUT, which is what closes the SRAM read path at the new period. Its
+clock report fails the new slew limit: 197.5 ps at the SRAM clock pins at the slow corner, and
+148.5 ps at the registers.
+
+**The top's routed level.** Run 126 followed the flow's stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage of run 126
+     - worst setup, slow corner
+   * - placed, ideal clocks
+     - -0.018 ns
+   * - clock tree built, then repaired
+     - -2.410 ns, then -0.913 ns
+   * - global route, then its repair
+     - -1.016 ns, then +0.018 ns
+   * - the same routes after legalization and the antenna diodes
+     - -2.660 ns
+   * - a fresh global route of that database
+     - -0.171 ns
+   * - routed and extracted (``Routed, before ECO``)
+     - -2.340 ns
+
+The routed level had 157 pins over the slew limit, up to 7.28 ns. Two causes showed in them:
+
+- Nets from the partitions' outputs. A partition drives every output through ``sg13g2_buf_2``,
+  which the top's repair neither sizes nor buffers. ``u_intake1.line_data[57]``, from
+  ``u_slice1``'s south edge to the intake 1.6 mm east, reached 4.69 ns of slew, and the global
+  route's estimate had already put it at 3.35 ns.
+- Nets that the router took far round. ``u_intake1.g_entry[1].u_entry_gate.enable`` joins cells
+  within 0.55 mm and was routed over 3,881 um; ``band3_word[20]`` joins cells 0.78 mm apart and was
+  routed over 3,560 um. The global route needed 20 extra passes to clear its overflow in the
+  crowded middle of the strip.
+
+The stage's own estimate after legalization and the diodes (-2.660 ns) was within 0.32 ns of
+the routed figure, while a fresh global route of the same database (-0.171 ns) missed it by
+2.2 ns. The miss of the stage's repair therefore comes from what follows it: legalization moved a
+repair cell 367 um, onto routes that the repair never saw.
+
+**Fixes taken into the next run** (``doc/plan.rst``, sections Timing at 115 MHz and Top regions):
+
+- RTL: the partitions' idle flags registered at the top, a copy of each band's fraction in its
+  interpolator, the frame's words in a register of the drain, and each line intake presenting its
+  words only while the frame is on its slice (the drain ORs the four).
+- Floorplan: global placement holds each line intake in a 400 x 100 um box under its partition's
+  line pins. A first version also held the output path and the control units in regions of
+  their own and read -2.99 ns placed, with an interpolator spread over its 3.3 mm region; those
+  two regions were dropped.
+- Flow: a ``sg13g2_buf_8`` at each partition output, a second setup repair at the global route
+  after legalization and the diodes, each SRAM's clock pins behind a buffer of their own, a diode
+  beside each SRAM clock pin, and gain-sized fanout buffers at the top.
