@@ -8,7 +8,8 @@ data registers, fully enough to verify the design from them. The design behind
 the ports is described in *SURCOAT-TDI design specification*. Ports on ``clk``
 are sampled and driven on its rising edge. Every output is driven from a
 register, the ADC inputs are registered at their ports, and ``out_ready`` reaches
-only the registers of the packer (its output, skid and ``line_done`` registers).
+only registers of the packer (its output registers, its skid flag and its
+``line_done`` register).
 A valid/ready transfer takes place on an edge at which both are high, and the
 sender holds its data while valid is high and ready is low.
 
