@@ -305,8 +305,9 @@ bits return 0.
      - LATENCY
      - RO
      - 0
-     - bits 3:0, the largest ``stat_latency_max`` of the four partitions, the
-       longest arrival-to-write-back distance since the last START
+     - bits 3:0, the largest ``stat_latency_max`` of the four partitions at the
+       previous ``clk`` edge, the longest arrival-to-write-back distance since
+       the last START
    * - 0x09
      - LINE_COUNT
      - RO
@@ -368,7 +369,8 @@ not 0. The TAP's IDCODE tells them apart at any time.
    * - 7:4
      - FRAME_ERROR
      - RO
-     - ``stat_frame_error`` of partitions 3 to 0, cleared by START
+     - ``stat_frame_error`` of partitions 3 to 0 at the previous ``clk`` edge,
+       cleared by START
    * - 8
      - MBIST_BUSY
      - RO
