@@ -15,6 +15,7 @@ include flow/views.mk
 include tb/final/final.mk
 include formal/mutants/mutants.mk
 include flow/power.mk
+include tb/extra/extra.mk
 
 SIGNOFF_THREADS ?= 4
 
