@@ -8,7 +8,8 @@ data registers, fully enough to verify the design from them. The design behind
 the ports is described in *SURCOAT-TDI design specification*. Ports on ``clk``
 are sampled and driven on its rising edge. Every output is driven from a
 register, the ADC inputs are registered at their ports, and ``out_ready`` reaches
-only the registers of the packer (its output, skid and ``line_done`` registers).
+only registers of the packer (its output registers, its skid flag and its
+``line_done`` register).
 A valid/ready transfer takes place on an edge at which both are high, and the
 sender holds its data while valid is high and ready is low.
 
@@ -304,8 +305,9 @@ bits return 0.
      - LATENCY
      - RO
      - 0
-     - bits 3:0, the largest ``stat_latency_max`` of the four partitions, the
-       longest arrival-to-write-back distance since the last START
+     - bits 3:0, the largest ``stat_latency_max`` of the four partitions at the
+       previous ``clk`` edge, the longest arrival-to-write-back distance since
+       the last START
    * - 0x09
      - LINE_COUNT
      - RO
@@ -367,7 +369,8 @@ not 0. The TAP's IDCODE tells them apart at any time.
    * - 7:4
      - FRAME_ERROR
      - RO
-     - ``stat_frame_error`` of partitions 3 to 0, cleared by START
+     - ``stat_frame_error`` of partitions 3 to 0 at the previous ``clk`` edge,
+       cleared by START
    * - 8
      - MBIST_BUSY
      - RO
