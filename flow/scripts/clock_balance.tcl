@@ -245,9 +245,11 @@ proc split_clock_fanout {limit} {
   puts "Clock buffers over a fanout of $limit: $split buffers added"
 }
 
-# Each SRAM's clock pins (A_CLK, A_BIST_CLK) behind a buffer of their own, placed at A_CLK. The
-# net that they are handed up to can run a few hundred um to the SRAM, and its slew there reached
-# 198 ps at the slow corner in release 1.2's partition.
+# Each SRAM's clock pins (A_CLK, A_BIST_CLK) behind a buffer of their own, placed at the first pin
+# of each net that they are on. The net that they are handed up to can run a few hundred um to
+# the SRAM, and its slew there reached 198 ps at the slow corner in the trial partition at
+# 8.695 ns (run 125). The two pins are usually on one net; where the tree left them on two, each
+# net gets its own buffer.
 proc buffer_sram_clocks {master buffer} {
   set block [ord::get_db_block]
   set count 0
@@ -255,12 +257,19 @@ proc buffer_sram_clocks {master buffer} {
     if {[[$inst getMaster] getName] ne $master} {
       continue
     }
-    set pins [list [get_pins [$inst getName]/A_CLK] [get_pins [$inst getName]/A_BIST_CLK]]
-    set box [[$inst findITerm A_CLK] getBBox]
-    set place [list [expr {double([$box xMin]) / $::dbu}] [expr {double([$box yMin]) / $::dbu}]]
-    incr count
-    insert_buffer -buffer_cell $buffer -load_pins $pins -location $place \
-      -buffer_name sram_clkbuf_$count -net_name sram_clknet_$count
+    set groups [dict create]
+    foreach name {A_CLK A_BIST_CLK} {
+      set term [$inst findITerm $name]
+      dict lappend groups [[$term getNet] getName] $term
+    }
+    dict for {net terms} $groups {
+      set box [[lindex $terms 0] getBBox]
+      set place [list [expr {double([$box xMin]) / $::dbu}] [expr {double([$box yMin]) / $::dbu}]]
+      set pins [lmap term $terms {get_pins [$inst getName]/[[$term getMTerm] getName]}]
+      incr count
+      insert_buffer -buffer_cell $buffer -load_pins $pins -location $place \
+        -buffer_name sram_clkbuf_$count -net_name sram_clknet_$count
+    }
   }
   puts "SRAM clock pins behind $count buffers of their own"
 }
