@@ -213,7 +213,10 @@ Release 1.2 ECO
 The ECO plan (design specification, section ECOs) was reviewed before its
 scripts ran on the released top, by a reviewer who had no part in it and had
 the requirements, the change request and the plan. E1 to E14 are its findings.
-Each is fixed in the plan, the specification or the ECO's scripts.
+Each is fixed in the plan, the specification or the ECO's scripts. The ``eco-``
+targets and ``eco/`` files named below are those of release 1.2's commit
+4f2bcd9; from release 2.0 the same checks run on the rebuilt top under their
+plain names.
 
 .. list-table::
    :header-rows: 1
