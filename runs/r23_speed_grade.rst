@@ -108,3 +108,39 @@ repair cell 367 um, onto routes that the repair never saw.
 - Flow: a ``sg13g2_buf_8`` at each partition output, a second setup repair at the global route
   after legalization and the diodes, each SRAM's clock pins behind a buffer of their own, a diode
   beside each SRAM clock pin, and gain-sized fanout buffers at the top.
+
+**Runs 127 to 131: the fixes, one class at a time.** Each run started from the one before, and
+each stopped as soon as it showed the next cause.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what changed
+     - what it showed
+   * - 127, top, commit 6dc772b
+     - idle flags, fraction copies and frame words registered; intakes, output path and
+       control units in regions; partition outputs not yet buffered
+     - placed -2.991 ns. Interpolator 0 spread over its 3.3 mm region (fraction copy to
+       multiplier 3.2 mm), ``out_ready`` to the packer -0.747 ns, the frame's slice to the frame
+       words -0.703 ns through a 256-bit select across the strip. Stopped after placement.
+   * - 128, partition, commit 70a998f
+     - SRAM clock buffers, SRAM clock diodes, the second global-route repair
+     - global route +0.084 ns, routed and extracted +0.177 ns, final +0.149 ns setup and
+       +0.079 ns hold. Clock report at the slow corner: registers 137.9 ps, SRAM clock pins
+       55.5 ps (197.5 ps in run 125), register skew 0.360 ns.
+   * - 129, top, commit 70a998f
+     - intakes alone in regions, intakes gated by their own selects, partition output buffers
+     - placed: every class met but ports, -0.766 ns from ``out_ready`` to the packer's skid data
+       registers 1.0 to 1.6 mm away. Clock tree: ``stat_latency_max`` of ``u_slice3`` to the
+       register read multiplexer -1.369 ns across 6.3 mm. Stopped in the global route.
+   * - 130, top, commit 833bd4a
+     - skid data loaded without ``out_ready``, clock leaves sized at 12 fF
+     - the clock-tree stage stopped with ODB-1200: the tree had left ``u_realign0``'s
+       ``A_BIST_CLK`` on another net than its ``A_CLK``, and the SRAM clock buffer took both.
+   * - 131, top, commit f2c2c9e
+     - frame error and latency flags registered with the idle flags
+     - clock tree built -1.615 ns, repaired -0.005 ns. Stopped in the global route to free the
+       machine for the release run.
+
+The SRAM clock buffer now takes each net of an SRAM's two clock pins apart (commit 5e9fe0a).
