@@ -16,6 +16,7 @@ include tb/final/final.mk
 include formal/mutants/mutants.mk
 include flow/power.mk
 include tb/extra/extra.mk
+include tb/extra/start_after_run.mk
 
 SIGNOFF_THREADS ?= 4
 

@@ -360,12 +360,11 @@ are the findings. Each is fixed in the RTL or the specification.
      - minor
      - RUN_ACTIVE falls only once the last descriptor has been sent
        (``row_sequencer``). A decision from H + 1 to H + 6 is then refused.
-     - the two RTL assertions on START and march starts, in every run of the
-       bench. No run of the bench reaches the window. The reviewer's case, a
-       copy of the bench that holds ``row_ready`` before that request and
-       decides at each of H + 1 to H + 6, was run once on the fixed RTL (both
-       refused at every edge, and the bench's 12 runs pass); it is not part of
-       the project's tests
+     - ``make start-after-run``: a START and an MBIST start decided at each of
+       H + 1 to H + 6, each checked to land on its edge and to be refused, with
+       the held request and the next run unchanged; its self-test fails on the
+       RTL without the fix at H + 2 and H + 3. The two RTL assertions on START
+       and march starts run in every bench run.
    * - S2
      - The SRAM read path's room at 105 MHz was quoted as 1.1 ns; 9.523 - 0.3 -
        7.80 - 0.46 gives 0.96 ns.
