@@ -37,9 +37,6 @@ FLOW_STAGES_tdi_slice := $(FLOW_STAGES)
 FLOW_STAGES_surcoat_tdi := $(filter-out 6_final:%,$(FLOW_STAGES)) 5_4_patch:patch:5_3_eco \
   5_5_final_eco:final-eco:5_4_patch 6_final:final:5_5_final_eco
 
-# The top's global placement holds its logic in regions
-FLOW_STAGE_INPUTS_surcoat_tdi_3_1_global_place := $(FLOW_DIR)/scripts/surcoat_tdi/regions.tcl
-
 # The top's chains continue through the partition's segments, so the stitch reads their file
 FLOW_PARTITION_CHAINS := build/scan/tdi_slice/tdi_slice.chains
 FLOW_STAGE_INPUTS_surcoat_tdi_3_2_scan_stitch := $(FLOW_PARTITION_CHAINS)

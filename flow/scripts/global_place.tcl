@@ -12,14 +12,7 @@ if {$::env(GPL_ROUTABILITY_DRIVEN)} {
 if {$::env(GPL_TIMING_DRIVEN)} {
   lappend place_args -timing_driven
 }
-# Regions of the level's logic hold global placement alone
-if {[info exists ::env(REGIONS_TCL)]} {
-  source $::env(REGIONS_TCL)
-}
 global_placement {*}$place_args
-if {[info exists ::env(REGIONS_TCL)]} {
-  remove_regions
-}
 
 # A buffer at every port, then electrical repair
 estimate_parasitics -placement

@@ -67,24 +67,6 @@ foreach inst $blocks {
 }
 set label_size [expr {max(8, min(14, int(0.12 * $narrowest / $pixel)))}]
 
-# Placement regions, where the level's global placement had any: name and box in um
-set regions {}
-set regions_file $::env(FLOW_BUILD)/reports/regions.txt
-if {[info exists ::env(REGIONS_TCL)]} {
-  set file [open $regions_file]
-  foreach line [split [string trim [read $file]] \n] {
-    lappend regions {*}$line
-  }
-  close $file
-}
-
-# The regions are drawn from copies made here, since the flow removes its own after global placement
-foreach {name left bottom right top} $regions {
-  set region [odb::dbRegion_create $block picture_$name]
-  odb::dbBox_create $region [expr {round($left * $micron)}] [expr {round($bottom * $micron)}] \
-    [expr {round($right * $micron)}] [expr {round($top * $micron)}]
-}
-
 # GUI highlight groups: 1 yellow, 2 cyan, 5 dark green, 7 blue
 set legend {
   logic #00a000
@@ -100,7 +82,6 @@ gui::show {
   gui::set_display_controls "Misc/Detailed view" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::set_display_controls "Misc/Labels" visible true
-  gui::set_display_controls "Misc/Regions" visible true
   gui::set_display_controls "Shape Types/*" visible true
 
   # Supply grid, faint, without the Metal1 rails of every row
@@ -137,12 +118,6 @@ gui::show {
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
     add_label -position [list $x $y] -color white -size $label_size $text
-  }
-
-  # Region outlines, named below their lower edge
-  foreach {name left bottom right top} $regions {
-    add_label -position [list [expr {($left + $right) / 2}] [expr {$bottom - 4 * $pixel}]] -anchor "top center" \
-      -color white -size $label_size "region $name"
   }
 
   set x $die_left

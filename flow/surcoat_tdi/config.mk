@@ -68,10 +68,9 @@ export SPINE_STRAPS = 3
 # Wire estimates: the platform's layer capacitance with Metal5 and TopMetal1 fitted to the routed top
 export LAYER_RC_TCL = flow/surcoat_tdi/layer_rc.tcl
 
-# Placement. Global placement keeps each line intake in a box of 400 x 100 um under its
-# partition's line pins (flow/scripts/surcoat_tdi/regions.tcl).
-export REGIONS_TCL = flow/scripts/surcoat_tdi/regions.tcl
-export REGION_INTAKE_SIZE = 400 100
+# Placement. The line intakes stay free: held under their partitions, they sent four times the
+# line bus's bits across the strip to the drain, and the global route of run 132 read 7.69 m of
+# wire and could not clear its overflow.
 export PLACE_DENSITY = 0.45
 # Fanout repair sizes its buffers by gain, else the fanout limit of 8 gives chains of sg13g2_buf_1
 export REPAIR_BUFFER_GAIN = 4.0
