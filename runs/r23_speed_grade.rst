@@ -144,3 +144,42 @@ each stopped as soon as it showed the next cause.
        machine for the release run.
 
 The SRAM clock buffer now takes each net of an SRAM's two clock pins apart (commit 5e9fe0a).
+
+**Run 128's sign-off.** ``signoff run signoff/tdi_slice.toml`` on run 128's partition ended in
+``SIGNOFF FAIL tdi_slice: 29 passed; failed: record``. Every check of the design passed, slack (84
+of 84 items), clocks, electrical, DRC, LVS, IR and power among them, with +0.149 ns setup, +0.079 ns
+hold and 61.24 mW on the march (goal 64.3 mW). The record check failed because
+``runs/signoff.csv`` still holds release 1.2's figures (period 9.523 ns, 55.88 mW, +0.708 ns), which
+only a release run at the new grade records afresh.
+
+**Run 132, the release run, stopped.** ``make release`` ran on a clean checkout of 5e9fe0a in
+``/work/rel20`` (moved forward to 48a8f31 during the partition's flow, with tests and documents
+only), and ``make gds-tdi_slice routed-abstract-tdi_slice gds-surcoat_tdi`` on a second clean
+checkout in a folder with a longer path, started 20 s earlier. The partition's databases of the
+two checkouts are equal by checksum at every stage from synthesis to the final level
+(``1_synth`` 1ae6f708, ``4_cts`` 953ee029, ``5_2_detail_route`` 8727bf8f, ``6_final`` 997db369),
+and equal to run 128's. The top's clock-tree stages of the two are equal too, and match run 131's
+figures (-1.615 ns built, -0.005 ns repaired).
+
+The top's global route then could not clear its overflow. A trial global route of the placed top
+with three overflow passes read:
+
+.. code-block:: text
+
+   Metal3          674275        225338           33.42%             6 /  1 / 14514
+   Metal5         1342175        507754           37.83%            10 /  1 / 35805
+   Total          3609863        953011           26.40%            21 / 19 / 57992
+   [INFO GRT-0018] Total wirelength: 7685186 um
+
+against 3,781,591 um and no overflow for the trial top (run 126). The stage ran 50 extra passes,
+started dropping the clock nets' routing rules, and was stopped after 1 h 10 min with the
+release's time spent. The cause is the intake regions: an intake under its partition sends its
+256 bits of entries across the strip to the drain, where the trial's placement sent the 64-bit
+line bus, so the regions quadruple the bits that cross the strip. By data flow an intake belongs
+beside the drain, which reads all four bands at once. Commit fbcd519 places the intakes by their
+connections again and keeps the other fixes (run 133).
+
+**Not done in this record.** No top of the 115 MHz grade has been routed with the fixes, signed
+off or checked with the project's own checks; the release run's sign-off of the top, the flat
+timing, the chain flush, the final-netlist MBIST bench, the views and the imaging power were not
+reached. The stricter antenna probe was not run on a 115 MHz GDS.

@@ -136,6 +136,15 @@ run   level        stage reached                commit               WNS (ns)   
 122   surcoat_tdi  sign-off of 120              c15c343              +0.235      0             +0.111      0          504,311
 123   surcoat_tdi  ECO final, release 1.2       c15c343              +0.235      0             +0.128      0          507,234
 124   surcoat_tdi  ECO sign-off, release        c15c343              +0.234      0             +0.120      0          507,234
+125   tdi_slice    final at 8.695 ns, trial     18d0f40              +0.067      0             +0.076      0          not read    
+126   surcoat_tdi  routed at 8.695, trial       18d0f40              -2.340      -37.938       -0.090      0          not read    
+127   surcoat_tdi  placed, all regions          6dc772b              -2.991      not read      not read    not run    not read    
+128   tdi_slice    final and sign-off           70a998f              +0.149      0             +0.079      0          392,175     
+129   surcoat_tdi  clock tree (4_cts)           70a998f              -1.369      -60.629       +0.114      none       not read    
+130   surcoat_tdi  clock tree, failed           833bd4a              none        none          none        none       not read    
+131   surcoat_tdi  clock tree (4_cts)           f2c2c9e              -0.005      -0.005        +0.135      none       not read    
+132   both         release run, stopped         48a8f31              +0.149      0             +0.079      not done   392,175     
+133   surcoat_tdi  flow, intakes free           fbcd519              not read    not read      not read    not read   not read    
 ====  ===========  ===========================  ===================  ==========  ============  ==========  =========  ============
 
 From run 23 on, the area column is the standard-cell area of the final level (clock trees,
