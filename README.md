@@ -1,24 +1,32 @@
 # SURCOAT-TDI
 
-SURCOAT-TDI is the digital time-delay-integration engine of a four-band CMOS satellite imager, in IHP SG13G2 at 105 MHz. It adds the eight TDI stage samples of every ground line into 16-bit sums, delays the leading bands so that all four bands of a line leave together, shifts each band cross-track by its sub-pixel fraction and sends the co-registered lines to the serializer. Four copies of the hardened partition `tdi_slice` (four 1024x64 SRAMs each) sit under the top `surcoat_tdi` (three more SRAMs, the row sequencer, realignment, interpolation, output, the configuration ring node and the TAP).
+SURCOAT-TDI is the digital time-delay-integration engine of a four-band CMOS satellite imager, in IHP SG13G2. It adds the eight TDI stage samples of every ground line into 16-bit sums, delays the leading bands so that all four bands of a line leave together, shifts each band cross-track by its sub-pixel fraction and sends the co-registered lines to the serializer. Four copies of the hardened partition `tdi_slice` (four 1024x64 SRAMs each) sit under the top `surcoat_tdi` (three more SRAMs, the row sequencer, realignment, interpolation, output, the configuration ring node and the TAP).
 
-![surcoat_tdi after routing, run 100: the four partitions along the north edge, the three realignment SRAMs and the top's logic in the strip below](runs/images/surcoat_tdi_final.png)
+![surcoat_tdi after routing, run 100 (release 1.1 and 1.2): the four partitions along the north edge, the three realignment SRAMs and the top's logic in the strip below](runs/images/surcoat_tdi_final.png)
 
-This is release 1.2: release 1.1's top with one functional ECO, the LINE_COUNT register at address 0x09 and the TAP's IDCODE version 2 (`32'h25C7D001`). The partition is release 1.1's. The frozen design's RTL, bench, constraints and flow scripts are those of release 1.1 (`git diff 7261c01 -- rtl tb sdc flow` is empty), so make still rebuilds release 1.1's databases. The ECO is a script on the routed release 1.1 top (`eco/`): the RTL and bench changes are patches that make applies to copies under `build/eco`, `eco/cones.py` finds the changed registers and their cones against the routed netlist by name and function, and `eco/patch.tcl` and `eco/repair.tcl` copy the cones in, sweep the dead gates, place, clock, stitch, route and repair the new cells with every other cell locked (design specification, section ECOs; `runs/r22_line_count_eco.rst`). Each configuration signs off its own database:
+The design at this commit is the 115 MHz grade (release 2.0 in the making) of release 1.2's function: `clk` at 8.695 ns in func, capture and mbist, with LINE_COUNT and IDCODE `32'h25C7D001` in `rtl/` and `tb/`, and the same macros, partition outline and port budgets in nanoseconds. **It is not signed off at 115 MHz.** The partition is: its final level (run 128) passes every check of `signoff run signoff/tdi_slice.toml` but `record`, whose figures in `runs/signoff.csv` are still release 1.2's and are recorded afresh only by a release run (`SIGNOFF FAIL tdi_slice: 29 passed; failed: record`). The top has been taken to its clock tree at 8.695 ns (-0.005 ns after repair, run 131) but not routed with the fixes. The release run (run 132) stopped in the top's global route, whose overflow came from the intakes' placement regions, now removed (`runs/r23_speed_grade.rst`). The last signed-off release is release 1.2 at 105 MHz.
 
-| configuration | signs off | release |
+The work so far, in the order of the speed grade's plan (design specification, sections Timing at 115 MHz and Top regions; review findings S1 to S5 in `doc/design_review.rst`):
+
+| step | state | run |
 |---|---|---|
-| `signoff/tdi_slice.toml` | the partition `tdi_slice` | 1.1 and 1.2 |
-| `signoff/surcoat_tdi.toml` | the frozen top, release 1.1 rebuilt by make, which is the ECO's start | 1.1 |
-| `signoff/surcoat_tdi_line_count.toml` | the ECO'd top, with the patched RTL and bench, `[frozen]` against the frozen top and the ECO's own goals | 1.2 |
+| trial of release 1.2's design at 8.695 ns, path classes (`make paths-LEVEL`) | done: placed +0.023 ns (partition) and -0.018 ns (top); top after its tree -0.913 ns; top routed -2.340 ns | 125, 126 |
+| RTL at the cause | partitions' idle, frame error and latency flags registered at the top; each interpolator's own fraction copy; the frame's words registered in the drain; each intake gated by its own frame select; the packer's skid data loaded without `out_ready`; RUN_ACTIVE waits for the last descriptor (S1). Every change names its report in its commit, and the bench, coverage and mutants pass (top 28 of 30 and 19 of 20, partition 28 of 30 and 18 of 20) | 127 to 131 |
+| top floorplan by data flow | intakes held under their partitions quadrupled the bits that cross the strip and overflowed the global route (7.69 m of wire against 3.78 m); the intakes are placed by their connections again, which no run has routed yet | 132, 133 |
+| global route against routed timing | causes found on the trial top: partition outputs behind `sg13g2_buf_2` (4.7 ns of routed slew), and legalization moving repair cells onto routes the repair never saw (+0.018 ns repaired, -2.660 ns after legalization, -2.340 ns routed). Fixed by a `sg13g2_buf_8` at every partition output and a second setup repair after legalization and the diodes. The partition's estimate came within 0.1 ns of its routed figure (+0.084 against +0.177 ns); the top's is not measured yet | 126, 128 |
+| deterministic flow | handle sorts replaced by name sorts; the partition's databases of two clean checkouts in folders of different path lengths are equal by checksum at every stage, and so are the top's clock-tree stages | 132 |
+| SRAM clock pins | a buffer and a diode beside each SRAM's clock pins; partition clock-pin slew at the SRAMs 55.5 ps (197.5 ps in the trial); the stricter antenna probe was not run on a 115 MHz GDS | 128 |
+| clock report slew | the project's clock report now fails a clock-pin slew over 150 ps at each corner; partition 137.9 ps at the slow corner | 128 |
+| open test items | LINE_COUNT's window pinned on both sides (`make line-count-window`); top mutant 21 proven under a stated output-path contract (`make output-idle-proof`, the contract checked on all 12 bench runs by `make output-idle-contract`); review case S1 as its own bench (`make start-after-run`) | |
+| full pass and release 2.0 | not done | |
 
-Release 1.2 is `make release` on a clean checkout with `build/` empty (runs 119 to 124, commit ae8d276 moved forward to c15c343 before the ECO stage; `runs/runs.rst` says how). It rebuilt the partition and the frozen top, both identical to release 1.1's runs 99 and 100 by checksum, and signed them off: `SIGNOFF PASS tdi_slice: 29 passed`, 30 at the release bars (run 121), and `SIGNOFF PASS surcoat_tdi: 30 passed` (run 122), with the same figures as release 1.1. The ECO'd top (run 123) ends in `SIGNOFF PASS surcoat_tdi_line_count: 31 passed` (run 124, with its figures recorded in `runs/signoff.csv`), and `SIGNOFF PASS surcoat_tdi_line_count: 32 passed` at the release bars after it, where nothing may be open and every figure is compared with that record. Its frozen check passes with the 79 removed gates and the 16 new registers as its only changes, and its own goals are met: no frozen cell moved, 256 cells added (at most 500), 637 nets rerouted (at most 691, 3% of the top's 23,040 signal nets) and 263.23 mW on the march (at most 274.0 mW). The project's checks pass on the ECO'd top: the clock report at both corners (`clk` register skew 0.292 and 0.154 ns, against the project's 0.5 ns), TopMetal2 spacing, the chain flush through all 24 chains with the new registers in chain order (22,005 bits, 20,091 registers), flat timing across the hierarchy in every mode and corner (+0.234 and +0.079 ns), the final-netlist MBIST and TAP bench with its patched copy (832 checks, the new IDCODE, and the six injected faults), the hand-off views with their check (18 rows pass) and the imaging power (232.40 mW). The frozen top's own checks, views and imaging power pass as in release 1.1.
+Release 1.2 (105 MHz) is commit 4f2bcd9, with release 1.1's partition and frozen top and the LINE_COUNT ECO on the routed top (`runs/r22_line_count_eco.rst`). It is built by `make release` on a clean checkout of that commit. Under today's lock its own `signoff lock` fails on `tb/surcoat_tdi_tb.sv` and `tb/final/final_mbist_tb.sv`, because its `tb/` holds those files unpatched and applies the patches to copies. Its figures against release 1.1's:
 
 | figure | release 1.1 (runs 99 to 102) | release 1.2 (runs 119 to 124) |
 |---|---|---|
 | sign-off of the top | `SIGNOFF PASS surcoat_tdi: 30 passed`, 31 at the release bars (run 102) | `SIGNOFF PASS surcoat_tdi_line_count: 31 passed`, 32 at the release bars (run 124) |
 | power on the march, goal 274.0 mW | 263.14 mW (run 102) | 263.23 mW (run 124) |
-| power in imaging | 232.29 mW | 232.40 mW (`make eco-power-imaging`) |
+| power in imaging | 232.29 mW | 232.40 mW (`make eco-power-imaging` at commit 4f2bcd9) |
 | setup and hold slack | +0.235 and +0.111 ns | +0.234 and +0.120 ns |
 | setup slack in shift | +11.89 ns | +11.89 ns |
 | flat timing, worst setup and hold | +0.235 and +0.067 ns | +0.234 and +0.079 ns |
@@ -32,8 +40,6 @@ Release 1.2 is `make release` on a clean checkout with `build/` empty (runs 119 
 | scan chains | 24 chains of 836 or 837 registers | 24 chains of 836 to 845 registers (1.08%) |
 | ECO goals |  | no cell moved, 256 added, 79 removed, 0 resized, 637 nets rerouted |
 | IDCODE and LINE_COUNT | `32'h15C7D001`, 0x09 reads 0 | `32'h25C7D001`, LINE_COUNT at 0x09 |
-
-The first ECO, signed off on release 1.1's routed top before release 1.2 (runs 113 and 114), placed the copied gates at the mean place of their loads and drew three inputs from partitions 2 and 3 across the strip; one of those wires ran beside the buffer net on release 1.1's worst path and took the top's setup slack to +0.216 ns. Release 1.2's ECO places them at the median of the cells that they join, and the path reads +0.234 ns against release 1.1's +0.235 ns (`runs/r22_line_count_eco.rst`, runs 116 to 118). Against release 1.1's record (`runs/signoff.csv`, `surcoat_tdi` against `surcoat_tdi_line_count`), every figure of the ECO'd top is within 2% or better: setup slack -0.35%, power +0.04%, standard-cell area +0.58%, wire length +1.22%, timed endpoints +0.43%, hold slack +7.9%, and the bench's figures, outline, period and exceptions equal. The imaging power is 0.05% higher and the clock report's figures lower.
 
 Release 1.1 lowered power against release 1.0 with the same RTL, bench, targets, uncertainty, derates and port budgets, on the same die and partition outline: 55.88 mW for `tdi_slice` and 263.14 mW for `surcoat_tdi` on the march, 13.6% under release 1.0 at both levels, mostly from the clock trees, now designed for power at both levels (`runs/r21_clock_tree_power.rst`). Release 1.0 is commit b75152b (runs 72 to 75), and a clean checkout of it signs off both levels again (runs 105 and 106). The table sets releases 1.0 and 1.1 side by side.
 
@@ -60,11 +66,11 @@ Release 1.1 lowered power against release 1.0 with the same RTL, bench, targets,
 | sign-off | `SIGNOFF PASS` at both levels, and at the release bars (runs 74, 75) | `SIGNOFF PASS` at both levels, and at the release bars (runs 101, 102) |
 | stricter antenna probe (outside sign-off) | run 67's GDS: 252.5 inside a partition SRAM, 215.5 inside a top SRAM | run 100's GDS: 239.8 at the clock gate of `u_sram0` in the partition, 220.5 at the clock gate of the realignment SRAM `u_realign1` at the top |
 
-The RTL is frozen at commit 09c5f53. Later RTL changes need a reason from a report, a review or a failing test, named in the commit message. One has been made since: commit 9a951bc gives each interpolator its own copy of the interpolator control, for the setup misses of run 29. Release 1.1 changed no RTL and no file of the bench.
+The RTL is frozen at commit 09c5f53. Later RTL changes need a reason from a report, a review or a failing test, named in the commit message. Commit 9a951bc gave each interpolator its own copy of the interpolator control, for the setup misses of run 29, and releases 1.1 and 1.2 changed no RTL of the frozen design. For the 115 MHz grade, commit 70e0a2e applied release 1.2's patches to `rtl/` and `tb/`, and commits 37af61a, 261dee7, f18a3ef, 833bd4a and f2c2c9e change the RTL for the path classes and the review finding that each names.
 
 ## Targets and results
 
-The table gives release 1.1's figures against release 1.0's. Release 1.2's ECO changes the top's timing, power, area, cell and chain figures, which the table at the top gives for the ECO'd top (runs 123 and 124), and leaves the partition and the top's placement of release 1.1 as they are; release 1.2's release run rebuilt both with the same databases and figures (runs 119 to 122). Figures name the run of `runs/runs.rst` that made them. Runs 99 to 102 are release 1.1's release run, `make release` on a clean checkout of commit cfd3c3e: run 99 the partition's flow, run 100 the top's, run 101 the partition's sign-off (recorded, then at the release bars) and run 102 the top's, with the project's own checks, the final-netlist MBIST bench, the hand-off views with their check and the imaging power after them. Runs 72 to 75 are release 1.0's in the same order. Runs 103 and 104 are placed timing on release 1.1's placement, and runs 105 and 106 the rebuild of release 1.0. Timing is on extracted wires at the slow corner (1.08 V, 125 C) for setup and at both corners for hold, with propagated clocks, 5% derates and the specification's uncertainty.
+The table gives the signed-off releases at 105 MHz; the 115 MHz grade has no signed-off figures yet (see the top of this page). The table gives release 1.1's figures against release 1.0's. Release 1.2's ECO changes the top's timing, power, area, cell and chain figures, which the table at the top gives for the ECO'd top (runs 123 and 124), and leaves the partition and the top's placement of release 1.1 as they are; release 1.2's release run rebuilt both with the same databases and figures (runs 119 to 122). Figures name the run of `runs/runs.rst` that made them. Runs 99 to 102 are release 1.1's release run, `make release` on a clean checkout of commit cfd3c3e: run 99 the partition's flow, run 100 the top's, run 101 the partition's sign-off (recorded, then at the release bars) and run 102 the top's, with the project's own checks, the final-netlist MBIST bench, the hand-off views with their check and the imaging power after them. Runs 72 to 75 are release 1.0's in the same order. Runs 103 and 104 are placed timing on release 1.1's placement, and runs 105 and 106 the rebuild of release 1.0. Timing is on extracted wires at the slow corner (1.08 V, 125 C) for setup and at both corners for hold, with propagated clocks, 5% derates and the specification's uncertainty.
 
 | target (specification) | release 1.1 | release 1.0 |
 |---|---|---|
@@ -92,47 +98,42 @@ The top's clock tree is our own (`flow/scripts/surcoat_tdi/clock_tree.tcl`, desi
 
 ## Known weaknesses
 
-- `eco/cones.py` proves a reused net equal only where the two cones have 20 inputs or fewer together. Cones wider than that are copied further back, and 441 registers whose inputs agree on the random values but are too wide to prove are taken as unchanged; sign-off's equiv and rtl checks prove every register of the result. An earlier version masked every cell function to 2,048 patterns, so its proofs covered only the first 11 inputs; sign-off's equivalence check found the two nets it had reused wrongly (run 110).
-- The ECO adds 256 cells, of them 72 buffers: 70 for reused signals whose nearest routed copy lies more than 50 um from its new loads or has no room under the fanout limit, and 2 for new nets over it. It reroutes 637 nets against its bound of 691 (run 124). The first ECO's wide placement (run 113) cost 19 ps on a frozen path through coupling; no check of the project looks for new wires beside frozen critical nets, and the median placement removed that case rather than a rule.
-- The bench reads LINE_COUNT at the handshake edge and two edges after it, since the crossing takes two or three edges; a count that became visible one edge early would pass. A clear and a count in one cycle can't be reached from the ports, so that rule is untested.
-- Stages do not always repeat exactly. OpenROAD visits some objects in pointer order, so the flow runs it with address randomization off and with the variables that vary between calls left out (`flow/openroad.sh`). Two clean checkouts in folders of the same path length gave identical databases at every stage in release 1.0 (runs 72, 73 and 76), but release 1.1's release run (runs 99 and 100), made in a folder of the same path length from the same flow as runs 94 and 95, gave the partition's clock-tree stage in another database order. The partition's routed level differs from there on, with its clock reaching the registers inside 0.067 ns earlier at the slow corner (2.133 against 2.200 ns), and the top, whose tree is balanced against that figure, differs from its clock-tree stage on; both levels sign off. The partition's stage, run four more times on run 99's placement, gave run 94's database every time. The cause found in the flow: the clock-tree stage hands the SRAM clock pins up the tree net by net in the order of `lsort -unique` over the nets' Tcl handles, whose text holds the object's address (`flow/scripts/cts.tcl`, `flow/scripts/surcoat_tdi/cts.tcl`; the same kind of sort is in `clock_balance.tcl`, `surcoat_tdi/clock_tree.tcl` and `scan_stitch.tcl`), and an address can change from one run to the next (the heap use of the tool's threads is a likely source; that was not shown). In run 99's clock-tree log only the order of those SRAM moves differs from run 94's. Sorting by name would remove that dependence; it is not made, since it changes every stage from the clock tree on and needs a new release run. A rebuild is therefore not promised to be bit-identical, only to pass sign-off (`runs/r20_repeatable_stages_and_release.rst`, `runs/r21_clock_tree_power.rst`).
-- The global route estimate still misses the routed top: by about 0.9 ns of setup in release 1.0 (run 73: -0.190 against -1.118 ns), and with 1.1's trees by 0.32 ns in run 95 (-0.800 against -1.118 ns) and by 1.44 ns in release 1.1's release run (run 100: -2.458 against -3.902 ns), from long nets behind weak drivers and from the antenna diodes; the ECO and the patch repair it. The two fixes that the records named, a setup margin in the global route's repair and the diodes placed before it, were tried and not kept (runs 83, 84).
-- Top mutant 21 (`u_interp_control.idle` in `output_idle`) has neither a test that kills it nor a proof. It shows only if a partition delivers one of a round's last groups late, which no run has shown, and a proof would need the partitions' drain rate, which the specification does not state (`runs/r20_repeatable_stages_and_release.rst`). The staging-queue bound is checked in the bench only indirectly, through the write-back assertion and the LATENCY reading, and proven by a lemma.
-- The clock report's margins at the top are 0.123 ns on `clk` and 0.094 ns on `tap_tck` at the slow corner after routing in release 1.0, and 0.199 and 0.215 ns in release 1.1 (run 100).
-- A probe with the stricter copy of the kit's antenna deck, which sign-off does not run, flags two gates on release 1.1's top GDS (run 100), both at an SRAM clock input: the gate behind `A_CLK` inside `u_sram0` of each partition, with a cumulative ratio of 239.8 against 200, and the same gate inside the realignment SRAM `u_realign1` at the top, 220.5, whose clock net runs from a `buf_8` about 250 um away. On the partition's net, traced on run 95 where the ratio was the same, the SRAM's side runs 246 um on Metal3 and joins the driving `buf_8` only through Metal5, and the stricter copy counts the driver only from that layer; the top's net was not traced. Sign-off's antenna check passes both. A diode beside each SRAM clock pin would clear them and is not in the flow. The ECO'd top's GDS (run 113) shows the same markers and no new one. The earlier release run's top (run 95) had only the partition's marker, and run 67's GDS (release 1.0's partition) 252.5 at another gate inside `u_sram3` and 215.5 inside a realignment SRAM at the top.
+- The 115 MHz grade is not signed off. The top has not been routed with its fixes, and the release run stopped in the top's global route (run 132). No top of the grade has been checked by sign-off or by the project's own checks (flat timing, chain flush, final-netlist MBIST bench, views, imaging power), and the stricter antenna probe has not been run on a 115 MHz GDS.
+- Placing each line intake under its partition, as the speed grade's plan first asked, sent 256 bits an intake across the strip in place of the 64-bit line bus, and the global route could not clear its overflow (run 132). The intakes are placed by their connections again (commit fbcd519); the top's logic therefore still gathers mid-strip, with the line buses and the partitions' status wires crossing the strip, and the partition outputs buffered at their pins.
+- `runs/signoff.csv` holds release 1.2's figures, so sign-off's record check fails on every level of the 115 MHz grade until a release run records them (run 128).
+- The proof for top mutant 21 (`make output-idle-proof`) rests on an assumption that the specification gives no figure for: a drain round's groups after word 0 are complete in their intake when their frame could start. The bench's 12 runs keep it with at least 8 cycles to spare (`make output-idle-contract`). Sign-off's mutant check still counts the mutant as a survivor, since it sets a mutant aside only on a proof without assumptions.
+- The S1 bench (`make start-after-run`) and the output-path contract read a few of the design's internal signals to find their decision edges, so a rename there stops their build; and the S1 bench plans its edges from the request-path latencies as built, which the specification does not state.
+- The global route's estimate of the top had missed its routed setup by 0.32 to 1.44 ns at 105 MHz (runs 95 and 100); at 8.695 ns the cause was found on the trial top and fixed in the flow, but the fix has not yet been measured on a routed top.
 - The final-netlist MBIST bench is zero-delay and 2-state, with cell functions from Liberty, and the full 1,023 passes were not simulated.
 - An earlier release run of 1.1's flow (runs 94 to 97, commit 2822226) signed off both levels and ended with an error on the views check, which then compared hold over all paths within 0.03 ns, where a port path differs on its reference register alone. The check now compares port paths and register paths apart (commit c19ba3d, run 98); the failure stays on record.
-- Two of release 1.1's figures read worse than release 1.0's, within their limits: the top's clock-pin slew, 102 ps against 77 ps at the typical corner (limit 150 ps; 164 ps at the slow corner, where sign-off sets no limit), since its leaves are now sized for their loads, and the top's setup slack in shift, +11.89 ns against +12.71 ns of the 40 ns period (runs 102 and 75).
 - Release 1.1 leaves out RTL clock gating of the bank datapath registers, estimated at about 7 mW a partition on the march (`runs/r21_clock_tree_power.rst`); it was not tried.
-- The partition's ECO repairs antennas only where it routes the level again; where its repair changes nothing the level keeps what the detailed route left (run 88 kept one net at a ratio of 283 against 200).
+- Release 1.2's ECO (commit 4f2bcd9) proved a reused net equal only where the two cones had 20 inputs or fewer, and had no check for new wires beside frozen critical nets (`runs/r22_line_count_eco.rst`); its scripts are not part of this commit.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make test` | the checks that CI runs (`.ci/run` calls it): sign-off's lock, design, bench, coverage and mutant checks at both levels and of the ECO's configuration on the patched copies, the mutant proofs, placement of both levels, sign-off's early constraint checks on the placed levels, the floorplan check, the four-state X check, the final-netlist MBIST bench on the synthesized netlists, and the self-tests of the chain flush and the TopMetal2 check |
-| `make signoff` | every level from a clean checkout to GDS and the top's views, `signoff run` on `tdi_slice` beside the top's flow, the ECO beside the frozen top's sign-off, then sign-off of the ECO'd top (`signoff/surcoat_tdi_line_count.toml`), then the project's own checks of the final layouts, the final-netlist MBIST bench, the hand-off views with their check and the imaging power, for the frozen and the ECO'd top; every step runs whatever the one before gave |
-| `make release` | the same, with sign-off's figures recorded in `runs/signoff.csv`, and the partition and the ECO'd top then signed off again at the release bars (`build/signoff/NAME.release`) |
+| `make test` | the checks that CI runs (`.ci/run` calls it): sign-off's lock, design, bench, coverage and mutant checks at both levels, the mutant proofs, the tests of our own with their self-tests (`line-count-window`, `output-idle-proof`, `output-idle-contract`, `start-after-run`), placement of both levels, sign-off's early constraint checks on the placed levels, the floorplan check, the four-state X check, the final-netlist MBIST bench on the synthesized netlists, and the self-tests of the chain flush and the TopMetal2 check |
+| `make signoff` | every level from a clean checkout to GDS and the top's views, `signoff run` on `tdi_slice` beside the top's flow, then on `surcoat_tdi`, then the project's own checks of the final layouts, the final-netlist MBIST bench, the hand-off views with their check and the imaging power; every step runs whatever the one before gave |
+| `make release` | the same, with sign-off's figures recorded in `runs/signoff.csv`, and both levels then signed off again at the release bars (`build/signoff/NAME.release`) |
 | `make place-LEVEL`, `make cts-LEVEL`, `make route-LEVEL`, `make eco-LEVEL`, `make patch-surcoat_tdi`, `make final-eco-surcoat_tdi`, `make gds-LEVEL` | synthesis and the flow's stages, the top's last two repairing its extracted routed level; each stage saves its database under `build/flow/LEVEL/` and reruns only when its inputs' content changes |
 | `make abstract-tdi_slice`, `make routed-abstract-tdi_slice`, `make views-surcoat_tdi` | LEF and Liberty views at the slow, typical and fast corners, one corner per session |
-| `make timing-LEVEL`, `make image-LEVEL`, `make congestion-LEVEL` | placed timing in every mode at the slow corner, the layout picture, a trial global route |
-| `make checks-LEVEL`, `make flat-timing`, `make checks-selftest` | the project's own checks of the final layouts: clock arrival, skew, insertion delay and utilization at both corners, TopMetal2 spacing on the GDS, the chain flush on the final netlist, flat timing across the hierarchy in every mode at the slow and fast corners, and the test of each check on a damaged input |
+| `make timing-LEVEL`, `make paths-LEVEL`, `make image-LEVEL`, `make congestion-LEVEL` | placed timing in every mode at the slow corner, the worst setup path of every endpoint sorted by class, the layout picture, a trial global route |
+| `make checks-LEVEL`, `make flat-timing`, `make checks-selftest` | the project's own checks of the final layouts: clock arrival, skew, clock-pin slew (150 ps), insertion delay and utilization at both corners, TopMetal2 spacing on the GDS, the chain flush on the final netlist, flat timing across the hierarchy in every mode at the slow and fast corners, and the test of each check on a damaged input |
 | `make scan` | the chain files (the partition's from its stitched database, the top's from its final one) and the chain flush |
 | `make final-mbist`, `make final-mbist-selftest` | MBIST and the TAP simulated on the final netlists of both levels with no RTL, and the bench seen to fail on a wrong address and a wrong IDCODE (in CI on the synthesized netlists) |
 | `make mutant-proofs` | the SBY proofs that six surviving mutants change no output, each also run on a change that must fail it |
+| `make line-count-window`, `make output-idle-proof`, `make output-idle-contract`, `make start-after-run`, each with `-selftest` | LINE_COUNT read at every edge around the `out_last` handshake; the proof for top mutant 21 under its contract and the contract checked on the bench's runs; review case S1; each seen to fail on changed RTL |
 | `make views`, `make views-check`, `make views-selftest` | the hand-off views of both levels with their manifest in `build/views/`, their timing against flat timing (setup, hold of port paths and hold of register paths, each with its tolerance) and the LEFs read back, and the check seen to fail on damaged views and on a damaged flat timing row |
 | `make images` | layout and clock-tree pictures of both final levels |
 | `make power-imaging`, `make power-table` | sign-off's power check of both final levels in the fullest imaging window (`signoff/LEVEL.imaging.toml`, each partition copy at its own imaging figure), and the march and imaging figures side by side; a step of `make signoff` |
-| `make eco-sources`, `make eco-synth` | the patched copies of the RTL and benches under `build/eco`, and the patched top's synthesis with the frozen top's settings |
-| `make eco-surcoat_tdi` | the ECO on the routed frozen top: the cones (`eco/cones.py`), the patch with placement, clock, scan, repair and routing of the touched nets (`eco/patch.tcl`), extraction and repair on the extracted wires (`eco/repair.tcl`), and the flow's final and GDS stages, into `build/eco/surcoat_tdi/`; settings in `eco/settings.mk` |
-| `make eco-checks`, `make eco-final-mbist`, `make eco-views`, `make eco-views-check`, `make eco-power-imaging`, `make eco-image` | the project's checks, the final-netlist MBIST and TAP bench with its patched copy, the hand-off views with their check, the imaging power and the picture of the ECO's region, on the ECO'd top; steps of `make signoff` except the picture |
 | `make model` | the two protocol models (outside CI) |
 
 `build/` may be a link to a cache folder; nothing in it is committed.
 
-Tools the project needs: the `signoff` command (the project's sign-off: only `SIGNOFF PASS` is signed off), OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), OpenSTA, Verilator 5.046 or later, Icarus Verilog 12.0 or later, SBY with Yosys-ABC and Z3 for the mutant proofs, Python 3 with KLayout's module, `setarch` (util-linux), `patch` (GNU patch, for the ECO's copies), the IHP SG13G2 kit under `$PDK_ROOT`, and `rumur` (Debian package) for `make model`. `.ci/run` checks each tool that CI uses and installs what Debian serves.
+Tools the project needs: the `signoff` command (the project's sign-off: only `SIGNOFF PASS` is signed off), OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), OpenSTA, Verilator 5.046 or later, Icarus Verilog 12.0 or later, SBY with Yosys-ABC and Z3 for the mutant proofs, Python 3 with KLayout's module, `setarch` (util-linux), the IHP SG13G2 kit under `$PDK_ROOT`, and `rumur` (Debian package) for `make model`. `.ci/run` checks each tool that CI uses and installs what Debian serves.
 
-Sign-off does not trace scan chains, time across the hierarchy, or check TopMetal2 spacing between wide lines, so the project's own checks cover those; each is seen to fail on a damaged input (`make checks-selftest`). Sign-off's equivalence checks compare the top with `scan_en` and the partitions' `scan_in` pins held at 0, as the RTL ties them; the chain flush through all 24 chains of the final netlists, which checks every chain at its output and every listed register in chain order, covers the scan paths that this leaves out. The SDC sets no clock-path transition limit, so no clock-slew check of our own is run; sign-off judges clock slew at the typical corner.
+Sign-off does not trace scan chains, time across the hierarchy, or check TopMetal2 spacing between wide lines, so the project's own checks cover those; each is seen to fail on a damaged input (`make checks-selftest`). Sign-off's equivalence checks compare the top with `scan_en` and the partitions' `scan_in` pins held at 0, as the RTL ties them; the chain flush through all 24 chains of the final netlists, which checks every chain at its output and every listed register in chain order, covers the scan paths that this leaves out. The SDC sets no clock-path transition limit. Sign-off judges clock-pin slew at the typical corner, and the project's clock report holds it to 150 ps at the slow and fast corners too.
 
 ## Documents
 
