@@ -183,3 +183,9 @@ connections again and keeps the other fixes (run 133).
 off or checked with the project's own checks; the release run's sign-off of the top, the flat
 timing, the chain flush, the final-netlist MBIST bench, the views and the imaging power were not
 reached. The stricter antenna probe was not run on a 115 MHz GDS.
+
+**Run 133, the intakes placed by their connections.** Placed with ideal clocks, every class met
+but SRAM access (-0.129 ns, four endpoints); the clock tree read -1.151 ns as built and +0.009 ns
+after repair. The run was still in its global route when it was stopped; its routed timing was
+not reached.
+

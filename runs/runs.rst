@@ -144,7 +144,7 @@ run   level        stage reached                commit               WNS (ns)   
 130   surcoat_tdi  clock tree, failed           833bd4a              none        none          none        none       not read    
 131   surcoat_tdi  clock tree (4_cts)           f2c2c9e              -0.005      -0.005        +0.135      none       not read    
 132   both         release run, stopped         48a8f31              +0.149      0             +0.079      not done   392,175     
-133   surcoat_tdi  flow, intakes free           fbcd519              not read    not read      not read    not read   not read    
+133   surcoat_tdi  clock tree (4_cts)           fbcd519              +0.009      0             not read    none       not read    
 ====  ===========  ===========================  ===================  ==========  ============  ==========  =========  ============
 
 From run 23 on, the area column is the standard-cell area of the final level (clock trees,
