@@ -16,17 +16,20 @@ module adc_framing (
 );
 
   logic       valid_sample;
+  logic       ready_sample;
   logic       first_sample;
   logic [6:0] quiet_count;
 
-  // Port registers. valid_sample resets high so that the cycle before the
-  // first real sample is not counted as quiet.
+  // Port registers. valid_sample resets high and ready_sample low so that the
+  // cycle before the first real sample is not counted as quiet.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_sample <= 1'b1;
+      ready_sample <= 1'b0;
       beat_valid <= 1'b0;
     end else begin
       valid_sample <= adc_valid;
+      ready_sample <= adc_ready;
       beat_valid <= adc_valid && adc_ready && settled;
     end
   end
@@ -36,15 +39,17 @@ module adc_framing (
     beat_data <= adc_data;
   end
 
-  // quiet time: 128 consecutive cycles without adc_valid
-  assign quiet_done = !settled && !valid_sample && quiet_count == 7'd127;
+  // Quiet time: 128 consecutive cycles with adc_ready high and adc_valid low.
+  // An ADC may pause inside a row for as long as adc_ready is low, so a cycle
+  // with adc_ready low (a march) says nothing about old rows and restarts the count.
+  assign quiet_done = !settled && !valid_sample && ready_sample && quiet_count == 7'd127;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       quiet_count <= '0;
       settled <= 1'b0;
     end else if (!settled) begin
-      if (valid_sample) begin
+      if (valid_sample || !ready_sample) begin
         quiet_count <= '0;
       end else begin
         quiet_count <= quiet_count + 7'd1;

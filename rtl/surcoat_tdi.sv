@@ -660,6 +660,7 @@ module surcoat_tdi (
     .tap_tck          (tap_tck),
     .tap_trst_n       (tap_trst_n),
     .test_mode        (test_mode),
+    .core_rst_n       (rst_n),
     .tap_tms          (tap_tms),
     .tap_tdi          (tap_tdi),
     .tap_tdo          (tap_tdo),

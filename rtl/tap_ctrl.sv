@@ -6,6 +6,7 @@ module tap_ctrl (
   input  logic         tap_tck,
   input  logic         tap_trst_n,
   input  logic         test_mode,
+  input  logic         core_rst_n,
   input  logic         tap_tms,
   input  logic         tap_tdi,
   output logic         tap_tdo,
@@ -47,6 +48,7 @@ module tap_ctrl (
 
   // Reset and synchronizers
   logic rst_n;
+  logic core_running;
   logic ack;
   logic done;
   logic busy;
@@ -58,6 +60,16 @@ module tap_ctrl (
     .rst_n      (tap_trst_n),
     .test_mode  (test_mode),
     .rst_n_sync (rst_n)
+  );
+
+  // A core reset clears the MBIST results at once, while the status synchronizer
+  // still shows done for two edges. core_running falls with the core reset and
+  // rises two edges after it ends, so no capture pairs a stale done with cleared results.
+  reset_sync u_core_reset_sync (
+    .clk        (tap_tck),
+    .rst_n      (core_rst_n),
+    .test_mode  (test_mode),
+    .rst_n_sync (core_running)
   );
 
   sync_2ff #(
@@ -144,13 +156,13 @@ module tap_ctrl (
   assign select_status = ir == IR_MBIST_STATUS;
 
   // Fail flags and addresses are stable only once a march is done and not restarted
-  assign results_valid = done && !busy;
+  assign results_valid = core_running && done && !busy;
 
   always_comb begin
     capture_value = '0;
     if (select_idcode) begin
       capture_value[31:0] = IDCODE;
-    end else if (select_status) begin
+    end else if (select_status && core_running) begin
       capture_value[3:0] = {accepted, refused, busy, done};
       if (results_valid) begin
         capture_value[22:4] = mbist_fail;

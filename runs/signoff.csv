@@ -20,27 +20,6 @@ surcoat_tdi,setup_slack_ns,0.23489
 surcoat_tdi,synth_cells,16901
 surcoat_tdi,timed_endpoints,41316
 surcoat_tdi,wire_length_um,3.32652e+06
-surcoat_tdi_line_count,bench_first_line_from_ns,209686
-surcoat_tdi_line_count,bench_first_line_to_ns,230314
-surcoat_tdi_line_count,bench_latency_max,7
-surcoat_tdi_line_count,bench_line_cycles,2166
-surcoat_tdi_line_count,bench_mbist_end_ns,252247
-surcoat_tdi_line_count,bench_mbist_start_ns,60126
-surcoat_tdi_line_count,bench_steady_from_ns,209685
-surcoat_tdi_line_count,bench_steady_to_ns,390060
-surcoat_tdi_line_count,cell_area_um2,507234
-surcoat_tdi_line_count,core_area_um2,1.49769e+07
-surcoat_tdi_line_count,die_area_um2,1.52589e+07
-surcoat_tdi_line_count,excepted_endpoints,2302
-surcoat_tdi_line_count,exceptions,17
-surcoat_tdi_line_count,hold_slack_ns,0.119648
-surcoat_tdi_line_count,max_delays_ns,49.523
-surcoat_tdi_line_count,period_ns,9.523
-surcoat_tdi_line_count,power_mw,263.234
-surcoat_tdi_line_count,setup_slack_ns,0.234062
-surcoat_tdi_line_count,synth_cells,16958
-surcoat_tdi_line_count,timed_endpoints,41492
-surcoat_tdi_line_count,wire_length_um,3.3672e+06
 tdi_slice,bench_first_line_from_ns,209686
 tdi_slice,bench_first_line_to_ns,230314
 tdi_slice,bench_latency_max,7
