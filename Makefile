@@ -17,6 +17,7 @@ include formal/mutants/mutants.mk
 include flow/power.mk
 include tb/extra/extra.mk
 include tb/extra/start_after_run.mk
+include tb/extra/core_reset.mk
 
 SIGNOFF_THREADS ?= 4
 

@@ -11,7 +11,7 @@ steps=(
   "bench-surcoat_tdi:make --no-print-directory bench-surcoat_tdi"
   "place:make --no-print-directory place-tdi_slice place-surcoat_tdi"
   "mutant-proofs:make --no-print-directory mutant-proofs"
-  "extra-tests:make --no-print-directory line-count-window line-count-window-selftest output-idle-proof output-idle-proof-selftest output-idle-contract output-idle-contract-selftest start-after-run start-after-run-selftest"
+  "extra-tests:make --no-print-directory line-count-window line-count-window-selftest output-idle-proof output-idle-proof-selftest output-idle-contract output-idle-contract-selftest start-after-run start-after-run-selftest discard-march discard-march-selftest tap-status-reset tap-status-reset-selftest"
 )
 after_place=(
   "early-tdi_slice:make --no-print-directory early-tdi_slice"

@@ -65,6 +65,23 @@ CHANGES = {
             ("functional && (!line_valid || line_ready);", "functional && !line_valid;"),
         ],
     },
+    "quiet_without_ready": {
+        "file": "rtl/adc_framing.sv",
+        "about": "the quiet time also counts cycles with adc_ready low, as before the fix",
+        "edits": [
+            ("assign quiet_done = !settled && !valid_sample && ready_sample && quiet_count == 7'd127;",
+             "assign quiet_done = !settled && !valid_sample && quiet_count == 7'd127;"),
+            ("if (valid_sample || !ready_sample) begin", "if (valid_sample) begin"),
+        ],
+    },
+    "status_without_core_reset": {
+        "file": "rtl/tap_ctrl.sv",
+        "about": "MBIST_STATUS captured without the TAP's copy of the core reset, as before the fix",
+        "edits": [
+            ("assign results_valid = core_running && done && !busy;", "assign results_valid = done && !busy;"),
+            ("end else if (select_status && core_running) begin", "end else if (select_status) begin"),
+        ],
+    },
     "idle_without_drain": {
         "file": "rtl/tdi_slice.sv",
         "about": "the partition reports idle with its drain round still going",
