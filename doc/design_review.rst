@@ -149,11 +149,15 @@ specification, and no requirement was eased.
        ADC model resets with ``rst_n`` passes.
      - serious
      - After a core reset every beat is discarded, first beats included, until
-       ``adc_valid`` has been low for 128 cycles, longer than the ADC's longest
-       request-to-data time and in-row gap. Row requests are held back until
-       then.
+       ``adc_valid`` has been low for 128 cycles with ``adc_ready`` high,
+       longer than the ADC's longest request-to-data time and in-row gap. A
+       march in the discard restarts the count, since an ADC may pause inside
+       a row for as long as ``adc_ready`` is low. Row requests are held back
+       until then.
      - ``+test=reset_alone`` and ``+test=reset_min``, with the ADC model outside
-       every reset and a row on the buses and another requested at the reset
+       every reset and a row on the buses and another requested at the reset;
+       ``make discard-march``, a march accepted in the discard with an ADC
+       paused inside a row
    * - R13
      - The tester starts 1,023 passes and stops TCK. The core accepts and
        acknowledges, but the TAP cannot see it, so the request stays high. A

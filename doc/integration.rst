@@ -140,8 +140,9 @@ synchronizers on the other side of every crossing.
      - 24 ``clk`` cycles
      - All ``clk``-domain state returns to its reset value, registers and
        MBIST results included. Ring packets are refused with status ``11``.
-       After release no row is requested until every ADC bus has been quiet
-       for 128 cycles.
+       After release no row is requested until every ADC bus has had
+       ``adc<p>_valid`` low for 128 consecutive cycles with ``adc<p>_ready``
+       high (a march restarts the count).
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
      - The ring node alone. A transfer in flight completes as sent or not at

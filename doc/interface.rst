@@ -247,11 +247,12 @@ one's answer. A refused packet is forwarded with bytes 1 to 3
 unchanged.
 
 An access whose header comes at least 16 ``ring_clk`` cycles after the header of
-the last accepted access is never refused with status ``10``, while ``clk`` runs
-at 105 MHz or faster. Closer accesses may be refused. A packet cut short by a gap makes
-no access. The bytes that the node has already forwarded keep its changes (the
-status in the header and, for a read, the answer bytes), so the sender must treat
-a cut packet as lost whatever its status says.
+the last accepted access, and no core reset has begun since that header, is never
+refused with status ``10`` while ``clk`` runs at 105 MHz or faster. Other
+accesses may be refused. A packet cut short by a gap makes no access. The bytes
+that the node has already forwarded keep its changes (the status in the header
+and, for a read, the answer bytes), so the sender must treat a cut packet as
+lost whatever its status says.
 
 
 Registers
@@ -441,6 +442,13 @@ fail flags and addresses capture their values only when done is 1 and busy is
 Capture-DR of MBIST_STATUS at least 8 ``tap_tck`` cycles after the Update-DR
 that made a request shows that request's outcome.
 
+Every bit of MBIST_STATUS captures 0 while the TAP's copy of the core reset is
+asserted. The copy is asserted as soon as ``rst_n`` falls and released at the
+second ``tap_tck`` edge after ``rst_n`` rises, so a Capture-DR at that edge still
+captures 0. In test mode the copy follows ``rst_n``. A capture therefore shows
+either the march status or the reset values, not done at 1 with flags that a
+core reset has cleared.
+
 ``tap_tdo`` is launched on the rising edge of ``tap_tck``, as described in the
 design specification, section TAP, and it is 0 outside Shift-IR and Shift-DR.
 
@@ -450,6 +458,8 @@ Partition ports
 
 All ports of ``tdi_slice`` are on ``clk``, except ``rst_n``, which is asserted
 asynchronously and released through the partition's own ``reset_sync``.
+``adc_ready`` is set at the third ``clk`` edge after ``rst_n`` rises (the first
+in test mode).
 
 .. list-table:: ``tdi_slice``
    :header-rows: 1
@@ -543,9 +553,9 @@ asynchronously and released through the partition's own ``reset_sync``.
        collecting set and no active drain round, the drain buffer is empty with
        ``line_valid`` low, and ``mbist_start`` and ``mbist_busy`` are low. It does
        not cover the discard after a core reset, during which rows wait for
-       ``desc_ready``. A march can therefore be accepted during the discard,
-       and ``adc<p>_ready`` is then low for 1 + 10,240 x passes + 6 cycles
-       before the discard goes on.
+       ``desc_ready``. A march can therefore be accepted during the discard.
+       ``adc<p>_ready`` is then low for 1 + 10,240 x passes + 6 cycles, and
+       the discard goes on afterwards with its quiet count started again.
    * - ``stat_frame_error``
      - out
      - 1
@@ -567,12 +577,13 @@ asynchronously and released through the partition's own ``reset_sync``.
      - 6
      - scan segments, ``scan_out`` tied low in RTL
 
-The top pushes a row's descriptor in the cycle of its row request handshake,
-before any of its beats. Outside the quiet time a partition takes beats only
-while it holds the descriptor of their row. A drain round leaves on the
-``line_`` bus as 128 groups in the order of *SURCOAT-TDI design specification*,
-section Drain. In the warm-up, for example, the round of period 8 holds band 0
-line 1 and band 1 line 0, so each group has two words, band 0 first.
+The top pushes a row's descriptor in the cycle after its row request handshake,
+so beat 0 of the row can be taken from the third ``clk`` edge after the
+handshake. Outside the quiet time a partition takes beats only while it holds
+the descriptor of their row. A drain round leaves on the ``line_`` bus as 128
+groups in the order of *SURCOAT-TDI design specification*, section Drain. In
+the warm-up, for example, the round of period 8 holds band 0 line 1 and band 1
+line 0, so each group has two words, band 0 first.
 
 
 Where requests meet
@@ -668,11 +679,10 @@ Ports around resets
 The top's logic leaves a pin reset two edges of its clock after the pin rises
 (``reset_sync``). Each partition takes the top's synchronized core reset through
 its own ``reset_sync``, so the partitions leave reset four ``clk`` edges after
-``rst_n`` rises, and ``adc<p>_ready`` is first high at the fifth edge. In test
-mode every reset comes straight from its pin: ``adc<p>_ready`` is high at the
-first ``clk`` edge after ``rst_n`` rises, the ring node forwards from the first
-``clk`` edge after ``ring_rst_n`` rises, and the TAP works from the first
-``tap_tck`` edge after ``tap_trst_n`` rises.
+``rst_n`` rises. ``adc<p>_ready`` is set at the fifth ``clk`` edge after
+``rst_n`` rises, so a beat is first taken at the sixth. In test mode every reset
+comes straight from its pin, and ``adc<p>_ready`` is set at the first edge, so a
+beat is first taken at the second.
 
 .. list-table::
    :header-rows: 1
@@ -683,25 +693,27 @@ first ``clk`` edge after ``rst_n`` rises, the ring node forwards from the first
      - after it ends
    * - ``rst_n``
      - ``adc<p>_ready``, ``row_valid``, ``out_valid`` low. Ring packets refused
-       with ``11``. The TAP works, and its status reads the reset values.
+       with ``11``. The TAP works, and MBIST_STATUS captures 0 (section TAP
+       data registers).
      - Every partition takes every beat and discards it (``adc<p>_ready``
-       high, ``desc_ready`` low) until its bus has been quiet for the time given
-       in the design specification, section Resets. A beat offered in the first
-       cycle after the
-       reset is held until ``adc<p>_ready`` rises and is then discarded. Ring
-       packets whose header arrives 4 or more ``ring_clk`` cycles after
-       ``rst_n`` rises are not refused for reset. Registers hold their reset
-       values.
+       high, ``desc_ready`` low) until the quiet time of the design
+       specification, section Resets, has passed on its bus. A beat offered in
+       the first cycle after the reset is held until ``adc<p>_ready`` rises
+       and is then discarded. Ring packets whose header arrives 4 or more
+       ``ring_clk`` cycles after ``rst_n`` rises are not refused for reset.
+       Registers hold their reset values.
    * - ``ring_rst_n``
      - ``ring_out_valid`` low, ring bytes neither forwarded nor taken.
-     - A packet that starts in the first cycle after the reset is handled
-       normally. The rest of a packet cut by the reset is forwarded unchanged
-       and not acted on, and the first read answer is the one given under
-       Configuration ring.
+     - A packet whose header comes at the third ``ring_clk`` edge after
+       ``ring_rst_n`` rises, or later, is handled normally (the first ``clk``
+       edge in test mode). The rest of a packet cut by the reset is
+       forwarded unchanged and not acted on, and the first read answer is the
+       one given under Configuration ring.
    * - ``tap_trst_n``
      - TAP held in Test-Logic-Reset, ``tap_tdo`` 0, request low.
-     - The instruction is IDCODE and the TAP works from the first ``tap_tck``
-       edge.
+     - The instruction is IDCODE, and the TAP follows ``tap_tms`` from the
+       third ``tap_tck`` edge after ``tap_trst_n`` rises (the first in test
+       mode).
 
 The minimum length of each reset is given in *SURCOAT-TDI design
 specification*, section Resets.
