@@ -42,6 +42,22 @@ MUTANTS = {
             (53, "count <= count - 4'd1;", "count <= count - 4'd0;"),
         ],
     },
+    "queue_entry_load": {
+        "change": "rtl/bank_queue.sv:67: 'write_ptr == 3'(e)' stuck at 1, in the logic of g_bank[0].u_datapath.u_queue.g_entry[2].load",
+        "module": "bank_queue",
+        "edits": [
+            (67, "assign load = ring_push && (write_ptr == 3'(e));",
+             "assign load = ring_push && ((e == 2) ? 1'b1 : (write_ptr == 3'(e)));"),
+        ],
+    },
+    "queue_read_wrap": {
+        "change": "rtl/bank_queue.sv:48: 'read_ptr == LAST' inverted, in the logic of u_slice0.g_bank[3].u_datapath.u_queue.read_ptr",
+        "module": "bank_queue",
+        "edits": [
+            (48, "read_ptr <= (read_ptr == LAST) ? 3'd0 : read_ptr + 3'd1;",
+             "read_ptr <= !(read_ptr == LAST) ? 3'd0 : read_ptr + 3'd1;"),
+        ],
+    },
     "bist_read_enable": {
         "change": "rtl/sram_1024x64.sv:22: A_BIST_REN of u_macro stuck at 1, in u_sram0",
         "module": "sram_1024x64",
@@ -112,7 +128,7 @@ MUTANTS = {
         "change": "a quiet time of 4 cycles, which only shortens the way to a fault",
         "module": "adc_framing",
         "edits": [
-            (40, "quiet_count == 7'd127", "quiet_count == 7'd3"),
+            (45, "quiet_count == 7'd127", "quiet_count == 7'd3"),
         ],
     },
 }

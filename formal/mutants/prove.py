@@ -31,6 +31,8 @@ PROOFS = {
     "queue_entry_bit": {"harness": "queue_miter", "rtl": QUEUE, "mutant": "queue_entry_bit", "bad": "queue_head_bit"},
     "queue_ring_push": {"harness": "queue_miter", "rtl": QUEUE, "mutant": "queue_ring_push", "bad": "queue_head_bit"},
     "queue_count_step": {"harness": "queue_miter", "rtl": QUEUE, "mutant": "queue_count_step", "bad": "queue_head_bit"},
+    "queue_entry_load": {"harness": "queue_miter", "rtl": QUEUE, "mutant": "queue_entry_load", "bad": "queue_head_bit"},
+    "queue_read_wrap": {"harness": "queue_miter", "rtl": QUEUE, "mutant": "queue_read_wrap", "bad": "queue_head_bit"},
     "latency_bit": {"harness": "latency_miter", "rtl": BANK + [RTL / "slice_scheduler.sv"], "mutant": "latency_bit", "bad": "latency_bit_high"},
     "bank_functional": {"harness": "bank_miter", "rtl": BANK, "mutant": "bank_functional", "bad": "bank_stopped"},
     "bist_read_enable": {"harness": "readers_miter", "rtl": READERS, "mutant": "bist_read_enable", "bad": "bist_enable_held",

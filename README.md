@@ -113,7 +113,7 @@ The top's clock tree is our own (`flow/scripts/surcoat_tdi/clock_tree.tcl`, desi
 
 | command | what it does |
 |---|---|
-| `make test` | the checks that CI runs (`.ci/run` calls it): sign-off's lock, design, bench, coverage and mutant checks at both levels, the mutant proofs, the tests of our own with their self-tests (`line-count-window`, `output-idle-proof`, `output-idle-contract`, `start-after-run`), placement of both levels, sign-off's early constraint checks on the placed levels, the floorplan check, the four-state X check, the final-netlist MBIST bench on the synthesized netlists, and the self-tests of the chain flush and the TopMetal2 check |
+| `make test` | the checks that CI runs (`.ci/run` calls it): sign-off's lock, design, bench, coverage and mutant checks at both levels, the mutant proofs, the tests of our own with their self-tests (`line-count-window`, `output-idle-proof`, `output-idle-contract`, `start-after-run`, `discard-march`, `tap-status-reset`), placement of both levels, sign-off's early constraint checks on the placed levels, the floorplan check, the four-state X check, the final-netlist MBIST bench on the synthesized netlists, and the self-tests of the chain flush and the TopMetal2 check |
 | `make signoff` | every level from a clean checkout to GDS and the top's views, `signoff run` on `tdi_slice` beside the top's flow, then on `surcoat_tdi`, then the project's own checks of the final layouts, the final-netlist MBIST bench, the hand-off views with their check and the imaging power; every step runs whatever the one before gave |
 | `make release` | the same, with sign-off's figures recorded in `runs/signoff.csv`, and both levels then signed off again at the release bars (`build/signoff/NAME.release`) |
 | `make place-LEVEL`, `make cts-LEVEL`, `make route-LEVEL`, `make eco-LEVEL`, `make patch-surcoat_tdi`, `make final-eco-surcoat_tdi`, `make gds-LEVEL` | synthesis and the flow's stages, the top's last two repairing its extracted routed level; each stage saves its database under `build/flow/LEVEL/` and reruns only when its inputs' content changes |
@@ -123,7 +123,7 @@ The top's clock tree is our own (`flow/scripts/surcoat_tdi/clock_tree.tcl`, desi
 | `make scan` | the chain files (the partition's from its stitched database, the top's from its final one) and the chain flush |
 | `make final-mbist`, `make final-mbist-selftest` | MBIST and the TAP simulated on the final netlists of both levels with no RTL, and the bench seen to fail on a wrong address and a wrong IDCODE (in CI on the synthesized netlists) |
 | `make mutant-proofs` | the SBY proofs that six surviving mutants change no output, each also run on a change that must fail it |
-| `make line-count-window`, `make output-idle-proof`, `make output-idle-contract`, `make start-after-run`, each with `-selftest` | LINE_COUNT read at every edge around the `out_last` handshake; the proof for top mutant 21 under its contract and the contract checked on the bench's runs; review case S1; each seen to fail on changed RTL |
+| `make line-count-window`, `make output-idle-proof`, `make output-idle-contract`, `make start-after-run`, `make discard-march`, `make tap-status-reset`, each with `-selftest` | LINE_COUNT read at every edge around the `out_last` handshake; the proof for top mutant 21 under its contract and the contract checked on the bench's runs; review case S1; a march accepted in the discard after a core reset with an ADC paused inside a row, then a new run checked word by word; MBIST_STATUS captured at each of the first TCK edges after a core reset falls and ends; each seen to fail on changed RTL |
 | `make views`, `make views-check`, `make views-selftest` | the hand-off views of both levels with their manifest in `build/views/`, their timing against flat timing (setup, hold of port paths and hold of register paths, each with its tolerance) and the LEFs read back, and the check seen to fail on damaged views and on a damaged flat timing row |
 | `make images` | layout and clock-tree pictures of both final levels |
 | `make power-imaging`, `make power-table` | sign-off's power check of both final levels in the fullest imaging window (`signoff/LEVEL.imaging.toml`, each partition copy at its own imaging figure), and the march and imaging figures side by side; a step of `make signoff` |
