@@ -69,11 +69,12 @@ export SPINE_STRAPS = 3
 export LAYER_RC_TCL = flow/surcoat_tdi/layer_rc.tcl
 
 # Placement. The line intakes stay free: held under their partitions, they sent four times the
-# line bus's bits across the strip to the drain, and the global route of run 132 read 7.69 m of
-# wire and could not clear its overflow.
+# line bus's bits across the strip to the drain, and the global route of run 132 (which also
+# had the gain-sized buffers below) read 7.69 m of wire and could not clear its overflow.
 export PLACE_DENSITY = 0.45
-# Fanout repair sizes its buffers by gain, else the fanout limit of 8 gives chains of sg13g2_buf_1
-export REPAIR_BUFFER_GAIN = 4.0
+# No gain-sized fanout buffers here, unlike the partition: at the top they buffered 4,913 nets,
+# and a trial global route of the placed top read 5.68 m of wire and 18,940 gcells of overflow
+# after three passes, against 3.45 m and 193 with the fanout limit's own chains
 # Partition outputs are driven by sg13g2_buf_2 inside the partition, so each gets a buffer
 # at its pin (flow/scripts/global_place.tcl)
 export PARTITION_OUTPUT_BUFFER = sg13g2_buf_8
