@@ -444,8 +444,9 @@ that made a request shows that request's outcome.
 
 Every bit of MBIST_STATUS captures 0 while the TAP's copy of the core reset is
 asserted. The copy is asserted as soon as ``rst_n`` falls and released at the
-second ``tap_tck`` edge after ``rst_n`` rises, so a Capture-DR at that edge still
-captures 0. In test mode the copy follows ``rst_n``. A capture therefore shows
+second ``tap_tck`` edge after the core's synchronized reset is released, which
+is the second ``clk`` edge after ``rst_n`` rises, so a Capture-DR at that
+``tap_tck`` edge still captures 0. In test mode the copy follows ``rst_n``. A capture therefore shows
 either the march status or the reset values, not done at 1 with flags that a
 core reset has cleared.
 

@@ -656,11 +656,13 @@ module surcoat_tdi (
   logic [18:0]  result_fail;
   logic [189:0] result_fail_addr;
 
+  // The TAP takes the core reset that clears the MBIST results, so its copy falls with them at
+  // once, and its release is timed from the clk register of u_core_reset_sync
   tap_ctrl u_tap_ctrl (
     .tap_tck          (tap_tck),
     .tap_trst_n       (tap_trst_n),
     .test_mode        (test_mode),
-    .core_rst_n       (rst_n),
+    .core_rst_n       (rst_n_sync),
     .tap_tms          (tap_tms),
     .tap_tdi          (tap_tdi),
     .tap_tdo          (tap_tdo),

@@ -107,7 +107,7 @@ reason = "the pass count stands still while the MBIST request is high, and the c
 scheme = "qualified"
 from = ["u_mbist_engine.fail", "u_mbist_engine.fail_addr", "u_slice*.mbist_fail", "u_slice*.mbist_fail_addr"]
 to = ["u_tap_ctrl.dr"]
-reason = "MBIST results stand still from the end of a march until the next accepted request or a core reset, and the TAP captures them only after its synchronized done status has risen and while its own copy of rst_n, a reset synchronizer on tap_tck that a core reset clears at once, shows the core running"
+reason = "MBIST results stand still from the end of a march until the next accepted request or a core reset, and the TAP captures them only after its synchronized done status has risen and while its own copy of the core's synchronized reset, a reset synchronizer on tap_tck that a core reset clears at once, shows the core running"
 
 [[crossing]]
 scheme = "other"
