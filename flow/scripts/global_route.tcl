@@ -77,20 +77,6 @@ file mkdir $reports
 pin_access
 global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
 
-# The incremental route that ends a repair runs few passes of its own. A level that sets
-# GLOBAL_ROUTE_AGAIN lets it end congested and is then routed again in full, whose extra passes
-# clear what the repair's buffers and moves added. In the release run at 8.695 ns the top's full
-# route had no overflow, and the incremental route after the repair stopped with 1 to 2 Metal3
-# tracks over in 26 gcells above the realignment SRAMs (run 138).
-proc end_repair_route {report} {
-  if {[info exists ::env(GLOBAL_ROUTE_AGAIN)] && $::env(GLOBAL_ROUTE_AGAIN)} {
-    global_route -end_incremental -allow_congestion
-    global_route -congestion_report_file $report -verbose
-  } else {
-    global_route -end_incremental -congestion_report_file $report
-  }
-}
-
 # Timing on the routed estimate, and an incremental repair of what it shows
 estimate_parasitics -global_routing
 report_corner_slack "Global route"
@@ -102,7 +88,7 @@ repair_design -match_cell_footprint -slew_margin 20 -cap_margin 40
 repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
   -repair_tns $::env(TNS_END_PERCENT) -match_cell_footprint -verbose
 detailed_placement
-end_repair_route $reports/5_1_congestion_repaired.rpt
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repaired.rpt
 
 # Antenna diodes, with the router's own incremental pass for the new pins
 repair_antennas $::env(ANTENNA_DIODE) -iterations 5 -ratio_margin 20
@@ -125,7 +111,7 @@ if {[sta::worst_slack_cmd max] < 0} {
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
     -match_cell_footprint -verbose
   detailed_placement
-  end_repair_route $reports/5_1_congestion_second.rpt
+  global_route -end_incremental -congestion_report_file $reports/5_1_congestion_second.rpt
   repair_antennas $::env(ANTENNA_DIODE) -iterations 2 -ratio_margin 20
   check_placement -verbose
   set_placement_padding -global -left 0 -right 0

@@ -87,8 +87,6 @@ export MAX_ROUTING_LAYER = TopMetal1
 # u_realign1 overflowed by one Metal5 track in 25 cells, beside a TopMetal1 strap whose via
 # stacks take Metal5 tracks in every row.
 export UPPER_LAYER_ADJUSTMENT = 0.10
-# Each repair at global route ends with a full route of the level (flow/scripts/global_route.tcl)
-export GLOBAL_ROUTE_AGAIN = 1
 
 # Clock tree. Leaf clusters of 8 keep to IHP's fanout limit, and the buffer distance sets the trunk.
 export CTS_CLUSTER_SIZE = 8

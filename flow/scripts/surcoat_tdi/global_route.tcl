@@ -1,0 +1,148 @@
+# The top's global route: the shared stage (flow/scripts/global_route.tcl), except that each
+# repair's incremental route may end congested and the level is routed again in full after the
+# last repair. Global route of the repaired tree, antenna repair, and setup and hold on the
+# routed estimate.
+source $::env(FLOW_SCRIPTS)/corners.tcl
+set ::clock_tree_built 1
+read_stage_corners 4_cts
+
+# A hardened partition's abstract carries no antenna values, so a net across its edge can break
+# the ratio unseen. Each net into a partition gets a diode beside the pin, and each gate that a
+# partition drives gets one beside it. Levels without partitions skip this part.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster $::env(ANTENNA_DIODE)]
+set diodes 0
+foreach partition [$block getInsts] {
+  if {![info exists ::env(PARTITION)] || [[$partition getMaster] getName] ne $::env(PARTITION)} {
+    continue
+  }
+  foreach pin [$partition getITerms] {
+    set net [$pin getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$pin getMTerm] getName] eq "clk"} {
+      continue
+    }
+    set protected {}
+    if {[$pin isInputSignal]} {
+      lappend protected $pin
+    } else {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+          lappend protected $load
+        }
+      }
+    }
+    foreach target $protected {
+      set diode [odb::dbInst_create $block $diode_master partition_diode_[incr diodes]]
+      set box [$target getBBox]
+      $diode setLocation [$box xMin] [$box yMin]
+      $diode setPlacementStatus PLACED
+      [$diode findITerm A] connect $net
+    }
+  }
+}
+set sram_diodes 0
+
+# An SRAM's clock net can run a long way on Metal3 before it joins its driver on Metal5, and the
+# kit's stricter antenna count then charges the gate behind A_CLK with that stretch alone (release
+# 1.1's top and partition). A diode beside each A_CLK pin, which A_BIST_CLK shares, protects it.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(SRAM)} {
+    continue
+  }
+  set pin [$inst findITerm A_CLK]
+  set net [$pin getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set diode [odb::dbInst_create $block $diode_master sram_clock_diode_[incr sram_diodes]]
+  set box [$pin getBBox]
+  $diode setLocation [$box xMin] [$box yMin]
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+}
+if {$diodes + $sram_diodes} {
+  puts "Antenna diodes: $diodes at partition pins, $sram_diodes at SRAM clock pins"
+  global_connect
+  set_placement_padding -global -left 1 -right 1
+  detailed_placement
+  set_placement_padding -global -left 0 -right 0
+}
+
+# Metal2 and Metal3 keep room for pin access, since detailed routing slows where they are crowded
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(UPPER_LAYER_ADJUSTMENT)
+
+# Without -allow_congestion the stage stops on any overflow, before detailed routing is tried
+set reports $::env(FLOW_BUILD)/reports
+file mkdir $reports
+pin_access
+global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
+
+# The incremental route that ends a repair runs few passes of its own. Here it may end
+# congested, and the level is routed again in full after its last repair, whose extra passes
+# clear what the repairs' buffers and moves added. In the release run at 8.695 ns the top's
+# full route had no overflow, and the incremental route after the repair stopped with 1 to 2
+# Metal3 tracks over in 26 gcells above the realignment SRAMs (run 138).
+# The full route comes last because a repair's incremental mode cannot follow it: run 141 stopped
+# with EST-0104 (inconsistent parasitics state) there.
+
+# Timing on the routed estimate, and an incremental repair of what it shows
+estimate_parasitics -global_routing
+report_corner_slack "Global route"
+set_placement_padding -global -left 1 -right 1
+global_route -start_incremental
+# Slew and load get margins, since the routed and extracted wires loaded the SRAMs' DOUT nets up
+# to 40% more than this estimate
+repair_design -match_cell_footprint -slew_margin 20 -cap_margin 40
+repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
+  -repair_tns $::env(TNS_END_PERCENT) -match_cell_footprint -verbose
+detailed_placement
+global_route -end_incremental -allow_congestion
+
+# Antenna diodes, with the router's own incremental pass for the new pins
+repair_antennas $::env(ANTENNA_DIODE) -iterations 5 -ratio_margin 20
+check_placement -verbose
+set_placement_padding -global -left 0 -right 0
+check_antennas -report_file $reports/5_1_antennas.rpt
+
+estimate_parasitics -global_routing
+report_corner_slack "Global route repaired"
+
+# Legalizing the repair's buffers can move one a few hundred um, off a net that crosses a
+# partition, and the incremental routes of the moved cells then decide the routed timing: in the
+# trial at 8.695 ns the repair reached +0.018 ns and the routes after legalization and the diodes
+# read -2.660 ns, against -2.340 ns once routed (run 126). The setup misses on those routes are
+# repaired once more, with the diodes' nets routed again where the repair changed them.
+if {[sta::worst_slack_cmd max] < 0} {
+  global_route -start_incremental
+  set_placement_padding -global -left 1 -right 1
+  repair_design -match_cell_footprint -slew_margin 20 -cap_margin 40
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
+    -match_cell_footprint -verbose
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  repair_antennas $::env(ANTENNA_DIODE) -iterations 2 -ratio_margin 20
+  check_placement -verbose
+  set_placement_padding -global -left 0 -right 0
+  check_antennas -report_file $reports/5_1_antennas.rpt
+  estimate_parasitics -global_routing
+  report_corner_slack "Global route after the second repair"
+}
+
+# The full route of the repaired level, which fails the stage if its extra passes leave overflow
+set_placement_padding -global -left 1 -right 1
+global_route -congestion_report_file $reports/5_1_congestion_again.rpt -verbose
+repair_antennas $::env(ANTENNA_DIODE) -iterations 2 -ratio_margin 20
+check_placement -verbose
+set_placement_padding -global -left 0 -right 0
+check_antennas -report_file $reports/5_1_antennas.rpt
+estimate_parasitics -global_routing
+report_corner_slack "Global route again in full"
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3
+report_clock_skew -setup -scenes slow
+report_clock_skew -hold -scenes fast
+report_design_area
+
+write_db $::env(FLOW_BUILD)/5_1_global_route.odb
