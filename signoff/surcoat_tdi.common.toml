@@ -87,6 +87,12 @@ from = ["u_config_regs.cfg_ack", "u_ring_node.cfg_req", "u_core_reset_sync.stage
 reason = "request and acknowledge levels of the ring and TAP handshakes, and the core's reset state seen by the ring node, each through a two-flop synchronizer in the receiving domain"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.stage2"]
+to = ["u_tap_ctrl.u_core_reset_sync.stage1", "u_tap_ctrl.u_core_reset_sync.stage2"]
+reason = "the core's synchronized reset clears the TAP's copy of the core reset at once, together with the MBIST results, and its release reaches tap_tck through that copy's own two-flop reset synchronizer"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.cfg_addr", "u_ring_node.cfg_write", "u_ring_node.cfg_wdata"]
 to = ["u_config_regs.*"]
