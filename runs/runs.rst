@@ -145,6 +145,19 @@ run   level        stage reached                commit               WNS (ns)   
 131   surcoat_tdi  clock tree (4_cts)           f2c2c9e              -0.005      -0.005        +0.135      none       not read    
 132   both         release run, stopped         48a8f31              +0.149      0             +0.079      not done   392,175     
 133   surcoat_tdi  clock tree (4_cts)           fbcd519              +0.009      0             not read    none       not read    
+134   tdi_slice    final                        c68cf36              +0.149      0             +0.079      0          not read
+135   surcoat_tdi  global route, stopped        c68cf36              +0.009      0             +0.132      not clear  not read
+136   tdi_slice    final, release run           d5f39de              +0.209      0             +0.059      0          not read
+137   surcoat_tdi  global route, stopped        d5f39de              -0.866      not read      not read    not clear  not read
+138   surcoat_tdi  global route, stopped        24033a2              -0.422      -1.0          +0.140      26 gcells  not read
+139   tdi_slice    final, as run 136            e4fbe6b              +0.209      0             +0.059      0          395,403
+140   tdi_slice    sign-off of 139, drc failed  e4fbe6b              +0.248      0             +0.059      0          395,403
+141   surcoat_tdi  global route, stopped        e4fbe6b              -0.325      -0.325        +0.091      0          not read
+142   surcoat_tdi  final                        b64f374              +0.165      0             +0.072      0          546,782
+143   surcoat_tdi  sign-off of 142, failed      ca66139              +0.165      0             +0.074      0          546,782
+144   tdi_slice    sign-off of 139, recorded    7f201c5              +0.248      0             +0.059      0          395,403
+145   surcoat_tdi  sign-off of 142, recorded    7f201c5              +0.165      0             +0.074      0          546,782
+146   both         own checks of 139 and 142    7f201c5              +0.165      0             +0.045      0          not read
 ====  ===========  ===========================  ===================  ==========  ============  ==========  =========  ============
 
 From run 23 on, the area column is the standard-cell area of the final level (clock trees,
@@ -198,6 +211,25 @@ run 117 by checksum, and run 124 the ECO'd top's sign-off, recorded and then at 
 bars. The ECO's stage was started by hand with its own make target (``make eco-surcoat_tdi
 FLOW_THREADS=4``, the command and thread count of the release recipe) while the recipe waited
 for the partition's sign-off, and the recipe then found it up to date.
+
+Runs 125 to 133 are the 115 MHz grade's trial and its first fixes (``r23_speed_grade.rst``).
+Runs 134 to 146 are in ``r24_core_reset_and_top_route.rst``. Runs 134 and 135 ran the grade at
+commit c68cf36, and run 135 stopped in the top's global route. Runs 136 and 137 were a release
+run on a clean checkout of commit d5f39de, stopped in the top's global route; run 136's
+partition sign-off was started and stopped with it. Run 138 was a release run on a clean
+checkout of commit 24033a2 with run 136's partition stages, whose keys are equal, and stopped
+in the top's global route. Run 139 is the partition's flow at commit e4fbe6b from its global
+route on, identical to run 136 by checksum at the detailed route and final stages, and run 140
+its sign-off, recorded with ``--record`` in ``make signoff``, which failed drc alone: the extra
+rules' deck extra4 had not finished after 180 minutes. Run 141 is the top at e4fbe6b, stopped in
+its global route. Run 142 is the top at commit b64f374 from synthesis, whose placed database
+equals run 141's by checksum. Its first sign-off was stopped on an unlisted crossing, and run 143
+is its sign-off at commit ca66139, recorded, which failed drc, lvs and levels for causes outside
+the design. Run 144 is the partition's sign-off of run 139's layout again at commit 7f201c5,
+with the kit's main DRC rules, recorded, in ``build/signoff/tdi_slice.r2`` beside run 143. Run
+145 is the top's sign-off of run 142's layout again at commit 7f201c5, recorded. Run 146 is the
+project's own checks of the final layouts of runs 139 and 142 beside run 145, with flat timing
+across the hierarchy in its WNS and hold columns.
 
 Runs 70 and 71 were clean checkouts of the same commit, built side by side. Their partitions
 differed from the clock tree on, and both were stopped in the top's detailed route once the
@@ -258,14 +290,20 @@ Records of the runs that decided something:
 - ``r22_line_count_eco.rst``: the ECO of release 1.2 on release 1.1's routed top, its
   development, sign-off, the release run that was stopped, the median placement that
   restored the frozen path, and release 1.2 (runs 107 to 124).
+- ``r23_speed_grade.rst``: the 115 MHz grade's trial at 8.695 ns, its path classes, the RTL and
+  flow fixes at their causes, and the intakes' regions that overflowed the top's global route
+  (runs 125 to 133).
+- ``r24_core_reset_and_top_route.rst``: why the top's global route overflowed, the two core
+  reset mends and their tests, the TAP's reset path and the full global route after the
+  repairs, and the layouts of both levels signed off again (runs 134 to 146).
 
 The placed pictures in ``images/`` are of runs 5 and 6. The final layout and clock pictures
 are of release 1.1, runs 99 and 100 (``make images``). The clock pictures ending in ``_1_0`` are
-of release 1.0's layouts, runs 72 and 73.
+of release 1.0's layouts, runs 72 and 73. ``surcoat_tdi_final_r142.png`` and
+``surcoat_tdi_layout_r142.png`` are of run 142's final top (``make image-readme
+image-layout-surcoat_tdi``).
 
-``signoff.csv`` holds the main figures of release 1.1's sign-off of both levels (runs 101 and
-102), written by ``signoff run --record`` ahead of the runs at the release bars, and those of
-release 1.2's ECO'd top (``surcoat_tdi_line_count``, run 124); release 1.2's release run
-recorded the same figures again for both levels of release 1.1 (runs 121 and 122). The picture
+``signoff.csv`` holds the main figures of the partition's sign-off in run 144 and the top's in
+run 145, each written by ``signoff run --record``, not by a release run. The picture
 ``images/surcoat_tdi_eco.png`` is the ECO's region on run 117's layout, which run 123's equals
 (``make eco-image``).
