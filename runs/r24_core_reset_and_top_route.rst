@@ -193,6 +193,8 @@ clock-pin slew 100 ps, coverage 100% of lines and 99.6% of branches.
    make timing-tdi_slice timing-surcoat_tdi (placed)           partition +0.091 ns, top +0.014 ns (func);
                                                                shift +16.64 ns and +10.22 ns
    make mutant-proofs                                          10 proofs pass, 10 self-tests fail as expected
+   stricter antenna probe, run 142's top GDS (41 minutes)      only run 139's two partition gates, 241.2
+                                                               and 200.6; none in the top's own wiring
 
 The top's clock-pin slew at its registers, 149.2 ps at the slow corner in the project's own
 report, is within 1 ps of that report's limit of 150 ps; sign-off's clocks check, which reads
