@@ -70,9 +70,9 @@ FORCE:
 
 # Stages from the clock tree on load every corner
 FLOW_STAGE_INPUTS_4_cts := $(FLOW_DIR)/scripts/corners.tcl $(FLOW_DIR)/scripts/clock_balance.tcl $(FLOW_DIR)/scripts/clock_sizing.tcl
-FLOW_STAGE_INPUTS_5_1_global_route := $(FLOW_DIR)/scripts/corners.tcl
+FLOW_STAGE_INPUTS_5_1_global_route := $(FLOW_DIR)/scripts/corners.tcl $(FLOW_DIR)/scripts/block_diodes.tcl
 FLOW_STAGE_INPUTS_5_2_detail_route := $(FLOW_DIR)/scripts/corners.tcl
-FLOW_STAGE_INPUTS_5_3_eco := $(FLOW_DIR)/scripts/corners.tcl $(FLOW_DIR)/scripts/extracted.tcl
+FLOW_STAGE_INPUTS_5_3_eco := $(FLOW_DIR)/scripts/corners.tcl $(FLOW_DIR)/scripts/extracted.tcl $(FLOW_DIR)/scripts/block_diodes.tcl
 FLOW_STAGE_INPUTS_6_final := $(FLOW_DIR)/scripts/corners.tcl $(FLOW_DIR)/scripts/extracted.tcl
 
 # What every stage of a level reads besides its own script

@@ -69,6 +69,12 @@ puts "Macro inputs over 95% of their slew limit: $macro_buffers buffers"
 repair_timing -setup -verbose
 repair_timing -hold -verbose
 
+# A repair's new cells at the SRAM pins get their diodes too
+source $::env(FLOW_SCRIPTS)/block_diodes.tcl
+if {[place_block_diodes eco_block_diode_]} {
+  global_connect
+}
+
 # Only new and resized cells move
 set kept {}
 foreach inst [$block getInsts] {

@@ -3,62 +3,9 @@ source $::env(FLOW_SCRIPTS)/corners.tcl
 set ::clock_tree_built 1
 read_stage_corners 4_cts
 
-# A hardened partition's abstract carries no antenna values, so a net across its edge can break
-# the ratio unseen. Each net into a partition gets a diode beside the pin, and each gate that a
-# partition drives gets one beside it. Levels without partitions skip this part.
-set block [ord::get_db_block]
-set diode_master [[ord::get_db] findMaster $::env(ANTENNA_DIODE)]
-set diodes 0
-foreach partition [$block getInsts] {
-  if {![info exists ::env(PARTITION)] || [[$partition getMaster] getName] ne $::env(PARTITION)} {
-    continue
-  }
-  foreach pin [$partition getITerms] {
-    set net [$pin getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$pin getMTerm] getName] eq "clk"} {
-      continue
-    }
-    set protected {}
-    if {[$pin isInputSignal]} {
-      lappend protected $pin
-    } else {
-      foreach load [$net getITerms] {
-        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
-          lappend protected $load
-        }
-      }
-    }
-    foreach target $protected {
-      set diode [odb::dbInst_create $block $diode_master partition_diode_[incr diodes]]
-      set box [$target getBBox]
-      $diode setLocation [$box xMin] [$box yMin]
-      $diode setPlacementStatus PLACED
-      [$diode findITerm A] connect $net
-    }
-  }
-}
-set sram_diodes 0
-
-# An SRAM's clock net can run a long way on Metal3 before it joins its driver on Metal5, and the
-# kit's stricter antenna count then charges the gate behind A_CLK with that stretch alone (release
-# 1.1's top and partition). A diode beside each A_CLK pin, which A_BIST_CLK shares, protects it.
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $::env(SRAM)} {
-    continue
-  }
-  set pin [$inst findITerm A_CLK]
-  set net [$pin getNet]
-  if {$net eq "NULL"} {
-    continue
-  }
-  set diode [odb::dbInst_create $block $diode_master sram_clock_diode_[incr sram_diodes]]
-  set box [$pin getBBox]
-  $diode setLocation [$box xMin] [$box yMin]
-  $diode setPlacementStatus PLACED
-  [$diode findITerm A] connect $net
-}
-if {$diodes + $sram_diodes} {
-  puts "Antenna diodes: $diodes at partition pins, $sram_diodes at SRAM clock pins"
+# Diodes at the hardened blocks' pins before the route, placed as close as legal
+source $::env(FLOW_SCRIPTS)/block_diodes.tcl
+if {[place_block_diodes block_diode_]} {
   global_connect
   set_placement_padding -global -left 1 -right 1
   detailed_placement
@@ -87,6 +34,7 @@ global_route -start_incremental
 repair_design -match_cell_footprint -slew_margin 20 -cap_margin 40
 repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
   -repair_tns $::env(TNS_END_PERCENT) -match_cell_footprint -verbose
+place_block_diodes block_diode_
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repaired.rpt
 
@@ -110,6 +58,7 @@ if {[sta::worst_slack_cmd max] < 0} {
   repair_design -match_cell_footprint -slew_margin 20 -cap_margin 40
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
     -match_cell_footprint -verbose
+  place_block_diodes block_diode_
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/5_1_congestion_second.rpt
   repair_antennas $::env(ANTENNA_DIODE) -iterations 2 -ratio_margin 20

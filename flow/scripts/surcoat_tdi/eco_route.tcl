@@ -89,6 +89,11 @@ global_route -end_incremental -allow_congestion -congestion_report_file $reports
 foreach entry $diode_pins {
   [lindex $entry 0] connect [lindex $entry 1]
 }
+source $::env(FLOW_SCRIPTS)/block_diodes.tcl
+if {[place_block_diodes eco_block_diode_]} {
+  global_connect
+  place_changed
+}
 global_route -allow_congestion -congestion_report_file $reports/5_3_congestion_repaired.rpt
 estimate_parasitics -global_routing
 report_corner_slack "Global route with the diodes, before the setup repair"
