@@ -28,8 +28,8 @@ checks_lines = grep -v -e '^\[' -e '^ ' $(1)
 
 .PHONY: checks-selftest flat-timing flat-timing-tdi_slice
 
-checks-tdi_slice: clock-report-tdi_slice tm2-spacing-tdi_slice final-flush-tdi_slice
-checks-surcoat_tdi: clock-report-surcoat_tdi tm2-spacing-surcoat_tdi final-flush-surcoat_tdi
+checks-tdi_slice: clock-report-tdi_slice tm2-spacing-tdi_slice final-flush-tdi_slice antenna-tdi_slice
+checks-surcoat_tdi: clock-report-surcoat_tdi tm2-spacing-surcoat_tdi final-flush-surcoat_tdi antenna-surcoat_tdi
 
 # Clock tree (arrival, skew and slew) and utilization at both corners
 clock-report-tdi_slice: $(CHECKS_DB_tdi_slice)
@@ -51,6 +51,13 @@ tm2-spacing-tdi_slice: $(CHECKS_GDS_tdi_slice)
 tm2-spacing-surcoat_tdi: $(CHECKS_GDS_surcoat_tdi)
 tm2-spacing-%:
 	$(CHECKS_PYTHON) scripts/tm2_spacing.py $(CHECKS_GDS_$*) $(CHECKS_TM2_$*)
+
+# Antenna ratios on the GDS, with the metal and gates inside the macros
+CHECKS_ANTENNA_THREADS ?= 4
+antenna-tdi_slice: $(CHECKS_GDS_tdi_slice)
+antenna-surcoat_tdi: $(CHECKS_GDS_surcoat_tdi)
+antenna-%: scripts/antenna_strict scripts/antenna_report.py
+	scripts/antenna_strict $(CHECKS_GDS_$*) $* $(CHECKS_BUILD)/$*/antenna $(CHECKS_ANTENNA_THREADS)
 
 # Scan flush through every chain of the final netlists, the top's with its partitions'
 CHECKS_FLUSH_NETLISTS_tdi_slice = $(CHECKS_NETLIST_tdi_slice)
@@ -89,14 +96,14 @@ flat-timing-tdi_slice:
 	$(call flat_timing,tdi_slice,FLAT_TOP=)
 
 # Each check must fail on a damaged input, with its own FAIL line
-checks-selftest: flat-timing-selftest clock-report-selftest tm2-spacing-selftest final-flush-selftest
+checks-selftest: flat-timing-selftest clock-report-selftest tm2-spacing-selftest final-flush-selftest antenna-selftest
 
 # Flat timing: a partition without parasitics, and one whose netlist has a pin that its cell lacks
 CHECKS_FLAT_TEST = $(CHECKS_BUILD)/selftest/flat
 flat_test = FLAT_MODE=func FLAT_CORNER=slow_1p08V_125C FLAT_PARTITION=$(CHECKS_FLAT_TEST)/$(1) \
   sta -no_splash -exit scripts/flat_timing.tcl > $(CHECKS_FLAT_TEST)/$(1).log 2>&1
 
-.PHONY: flat-timing-selftest clock-report-selftest tm2-spacing-selftest final-flush-selftest
+.PHONY: flat-timing-selftest clock-report-selftest tm2-spacing-selftest final-flush-selftest antenna-selftest
 flat-timing-selftest: $(CHECKS_DB_tdi_slice)
 	rm -rf $(CHECKS_FLAT_TEST)
 	mkdir -p $(CHECKS_FLAT_TEST)/no_spef/layout $(CHECKS_FLAT_TEST)/broken/layout
@@ -136,6 +143,23 @@ tm2-spacing-selftest: scripts/tm2_spacing.py tests/cases/tm2_lines.py
 	grep -q "^TM2 FAIL" $(CHECKS_TM2_TEST)/lines_4um.log
 	$(CHECKS_PYTHON) scripts/tm2_spacing.py $(CHECKS_TM2_TEST)/lines_6um.gds
 	@echo "TopMetal2 check fails at 4 um and passes at 6 um, as it should"
+
+# Antenna check: a gate with 500 um of Metal2 must fail, with 205 um it stands, and with a diode
+# joined on Metal1 it passes
+CHECKS_ANTENNA_TEST = $(CHECKS_BUILD)/selftest/antenna
+antenna_test = $(CHECKS_PYTHON) tests/cases/antenna_gate.py $(2) $(CHECKS_ANTENNA_TEST)/$(1).gds $(3) && \
+  scripts/antenna_strict $(CHECKS_ANTENNA_TEST)/$(1).gds antenna_gate $(CHECKS_ANTENNA_TEST)/$(1) 1 \
+  > $(CHECKS_ANTENNA_TEST)/$(1).log 2>&1
+antenna-selftest: scripts/antenna_strict scripts/antenna_report.py tests/cases/antenna_gate.py
+	mkdir -p $(CHECKS_ANTENNA_TEST)
+	if $(call antenna_test,long,500); then echo "antenna check passed a gate with 500 um of Metal2"; exit 1; fi
+	grep "^over the limit: gate at (1.0, 0.5) um: 504.8 from Metal2 on" $(CHECKS_ANTENNA_TEST)/long.log
+	grep -q "^ANTENNA FAIL" $(CHECKS_ANTENNA_TEST)/long.log
+	$(call antenna_test,standing,205)
+	grep "^over 200, within the 220 that may stand: gate at (1.0, 0.5) um: 209.8" $(CHECKS_ANTENNA_TEST)/standing.log
+	$(call antenna_test,diode,500,--diode)
+	grep "^ANTENNA PASS antenna_gate: 0 gates" $(CHECKS_ANTENNA_TEST)/diode.log
+	@echo "antenna check fails on the long line, lets 209.8 stand and passes the diode, as it should"
 
 # Scan flush: the partition's final netlist with the scan inputs of two chains swapped
 CHECKS_FLUSH_TEST = $(CHECKS_BUILD)/selftest/flush

@@ -18,7 +18,7 @@ after_place=(
   "early-surcoat_tdi:make --no-print-directory early-surcoat_tdi"
   "floorplan-tdi_slice:make --no-print-directory floorplan-check"
   "xcheck:make --no-print-directory xcheck-rtl xcheck-netlist-surcoat_tdi xcheck-selftest"
-  "scan-selftest:make --no-print-directory scan-flush-selftest tm2-spacing-selftest"
+  "scan-selftest:make --no-print-directory scan-flush-selftest tm2-spacing-selftest antenna-selftest"
   "final-mbist:make --no-print-directory final-mbist-synth FINAL_THREADS=2"
 )
 
