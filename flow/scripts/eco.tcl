@@ -35,7 +35,11 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# The repair's own buffers are buf_2 at least, since their new nets are routed only after it:
+# a buf_1 that split a net of loads 0.8 mm apart drove 368.5 fF once routed, against its 300 fF.
+set_dont_use sg13g2_buf_1
 repair_design -match_cell_footprint
+unset_dont_use sg13g2_buf_1
 foreach entry $diode_pins {
   [lindex $entry 0] connect [lindex $entry 1]
 }
