@@ -123,6 +123,43 @@ dict for {net_name pins} $slow_loads {
 }
 puts "Last ECO: $slew_buffers slew buffers"
 
+# Register clock pins over 95% of the clock report's 150 ps go behind a leaf buffer at their
+# centre. The tree builder can leave a leaf buffer 400 um from its four registers, where the
+# intake's entry registers line the ADC edge, and run 152 read 157.9 ps there at the slow corner.
+set clock_slew_limit [expr {0.95 * 0.150}]
+set slow_clock_pins [dict create]
+foreach pin [all_registers -clock_pins] {
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  if {$slew > $clock_slew_limit && ![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+    dict lappend slow_clock_pins [get_full_name [get_nets -of_objects $pin]] $pin
+    puts [format "Last ECO: clock slew %.1f ps at %s" [expr {1000.0 * $slew}] [get_full_name $pin]]
+  }
+}
+set clock_buffers 0
+dict for {net_name pins} $slow_clock_pins {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set first [lindex $pins 0]
+  set leaf_net [[[sta::sta_to_db_inst [get_cells -of_objects $first]] findITerm [get_property $first lib_pin_name]] getNet]
+  set name slew_buffer_clock_[incr clock_buffers]
+  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $::env(CLOCK_LEAF_BUFFER) -load_pins $pins \
+    -location [list [expr {$sum_x / [llength $pins] / $dbu}] [expr {$sum_y / [llength $pins] / $dbu}]] \
+    -buffer_name $name -net_name ${name}_net]]
+  set buffer_net [[$buffer findITerm X] getNet]
+  $buffer_net setSigType CLOCK
+  foreach net [list $leaf_net $buffer_net] {
+    dict set touched [$net getName] $net
+  }
+  puts "Last ECO: [$buffer getName] before [llength $pins] clock pins of $net_name"
+}
+puts "Last ECO: $clock_buffers clock leaf buffers"
+
 # Buffers at the input ports that drive logic. The stitch joins a chain's first scan register
 # straight to its scan input, and only a hold cell, where the chain needed one, stood between.
 set input_master [[ord::get_db] findMaster sg13g2_buf_4]
