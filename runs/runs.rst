@@ -158,6 +158,17 @@ run   level        stage reached                commit               WNS (ns)   
 144   tdi_slice    sign-off of 139, recorded    7f201c5              +0.248      0             +0.059      0          395,403
 145   surcoat_tdi  sign-off of 142, recorded    7f201c5              +0.165      0             +0.074      0          546,782
 146   both         own checks of 139 and 142    7f201c5              +0.165      0             +0.045      0          not read
+147   tdi_slice    final, block diodes          21af117              +0.028      0             +0.053      0          not read
+148   tdi_slice    sign-off of 147, elec. fail  21af117              +0.082      0             +0.053      0          405,030
+149   surcoat_tdi  ECO, stopped                 21af117              -0.721      -3.706        -0.059      0          not read
+150   tdi_slice    final, from its ECO          40d2c87              -0.005      -0.005        +0.053      0          404,970
+151   tdi_slice    sign-off of 150, recorded    40d2c87              +0.050      0             +0.053      0          404,970
+152   surcoat_tdi  final                        40d2c87              +0.173      0             +0.064      0          not read
+153   surcoat_tdi  sign-off of 152, recorded    40d2c87              +0.173      0             +0.063      0          554,420
+154   both         own checks, clock fail       40d2c87              not run     not run       not run     0          not read
+155   surcoat_tdi  final, from its last ECO     13bae4a              +0.173      0             +0.064      0          not read
+156   surcoat_tdi  sign-off of 155, recorded    13bae4a              +0.173      0             +0.063      0          554,459
+157   both         own checks of 150 and 155    13bae4a              +0.173      0             +0.048      0          not read
 ====  ===========  ===========================  ===================  ==========  ============  ==========  =========  ============
 
 From run 23 on, the area column is the standard-cell area of the final level (clock trees,
@@ -231,6 +242,20 @@ with the kit's main DRC rules, recorded, in ``build/signoff/tdi_slice.r2`` besid
 project's own checks of the final layouts of runs 139 and 142 beside run 145, with flat timing
 across the hierarchy in its WNS and hold columns.
 
+Runs 147 to 157 are in ``r25_block_diodes.rst``. Run 147 is the partition from synthesis at
+commit 21af117 with a diode at every hardened block pin, on an empty ``build/``; its placed
+level gives the placed timing of run 146 again. Run 148 is its sign-off, recorded, which failed
+electrical. Run 149 is the top on run 147's views, stopped in its ECO. Run 150 is the partition
+at commit 40d2c87 from its ECO, run 151 its sign-off, run 152 the top from its clock tree on
+run 150's views and run 153 its sign-off, both recorded. Run 154 is the project's own checks of
+the final layouts of runs 150 and 152, whose top clock report failed; flat timing was not run
+on them. Run 155 is the top from its last ECO at commit 13bae4a on run 152's patched database,
+run 156 its sign-off, recorded, and run 157 the project's own checks of the final layouts of
+runs 150 and 155, with flat timing across the hierarchy in its WNS and hold columns. From run
+147 on, the area column includes the diodes at the hardened block pins, about 9,000 um2 in the
+partition. The flow's WNS of run 150 is its own report's at the slow corner; sign-off read
++0.050 ns on the same layout.
+
 Runs 70 and 71 were clean checkouts of the same commit, built side by side. Their partitions
 differed from the clock tree on, and both were stopped in the top's detailed route once the
 cause was found (``r20_repeatable_stages_and_release.rst``). Run 76 is the second clean
@@ -296,14 +321,18 @@ Records of the runs that decided something:
 - ``r24_core_reset_and_top_route.rst``: why the top's global route overflowed, the two core
   reset mends and their tests, the TAP's reset path and the full global route after the
   repairs, and the layouts of both levels signed off again (runs 134 to 146).
+- ``r25_block_diodes.rst``: the antenna faults inside the SRAMs that sign-off did not see, a
+  diode at every hardened block pin, the antenna check on the GDS, the ECO's buffer that broke
+  a capacitance limit, the top's clock leaves over the clock report's slew limit, and both
+  levels signed off again (runs 147 to 157).
 
 The placed pictures in ``images/`` are of runs 5 and 6. The final layout and clock pictures
 are of release 1.1, runs 99 and 100 (``make images``). The clock pictures ending in ``_1_0`` are
-of release 1.0's layouts, runs 72 and 73. ``surcoat_tdi_final_r142.png`` and
-``surcoat_tdi_layout_r142.png`` are of run 142's final top (``make image-readme
-image-layout-surcoat_tdi``).
+of release 1.0's layouts, runs 72 and 73. ``surcoat_tdi_final_r155.png`` and
+``surcoat_tdi_layout_r155.png`` are of run 155's final top, and ``tdi_slice_layout_r150.png`` of
+run 150's final partition (``make image-readme image-layout-surcoat_tdi image-layout-tdi_slice``).
 
-``signoff.csv`` holds the main figures of the partition's sign-off in run 144 and the top's in
-run 145, each written by ``signoff run --record``, not by a release run. The picture
+``signoff.csv`` holds the main figures of the partition's sign-off in run 151 and the top's in
+run 156, each written by ``signoff run --record``, not by a release run. The picture
 ``images/surcoat_tdi_eco.png`` is the ECO's region on run 117's layout, which run 123's equals
 (``make eco-image``).
