@@ -167,9 +167,11 @@ placed cells. DRC ran the kit's main rules.
    make power-imaging power-table                              imaging 54.42 mW and 259.19 mW
    make checks-selftest                                        every check fails on its damaged input
 
-The antenna check of the top reads the same four gates as run 154. The partition's own checks
-are those of run 150's layout in run 154 (clock report, TopMetal2, chain flush, antenna), since
-its layout did not change.
+The antenna check of the top reads the same four gates as run 154. ``make checks-tdi_slice`` ran
+again on run 150's layout and passed with the figures of runs 150 and 151: register skew
+0.238 ns and clock-pin slew 147.7 ps at the slow corner (0.110 ns and 56.4 ps at the fast one),
+no TopMetal2, the chain flush (6 chains, 4,354 bits, 3,962 registers) and the antenna check
+(the two gates of ``hold3396`` at 200.6).
 
 **Before and after.** Runs 144 to 146 against the layouts with the block diodes:
 

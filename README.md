@@ -97,7 +97,7 @@ The first column gives the 115 MHz grade at this commit, whose two levels were l
 | routing, DRC, LVS, GDS, hand-off views | every sign-off check passes at both levels, DRC with the kit's main rules at both (the partition's extra rules stopped on sign-off's time limit in run 140, `runs/r24_core_reset_and_top_route.rst`); the hand-off views of both levels and their check pass (runs 151, 156, 157) | tdi_slice: every sign-off check passes, DRC (with the extra rules in the recorded run) and LVS among them; surcoat_tdi: every sign-off check passes, routing, grid, macros, parasitics, antenna, LVS and DRC among them (the kit's main rules; the extra rules are left out, as at a release of this size); the hand-off views of both levels with their manifest and timing check (`make views`, `make views-check`, `doc/integration.rst`) (runs 99 to 102) | the same (runs 72 to 75) |
 | power (release 1.1's goals, typical corner, the march) | the grade's goals, release 1.2's energy a cycle at 115 MHz plus 5%: tdi_slice 61.72 mW (goal 64.3 mW), surcoat_tdi 291.81 mW (goal 302.7 mW); imaging window 54.42 and 259.19 mW (`make power-imaging`) (runs 151, 156, 157) | tdi_slice 55.88 mW (goal 58.2 mW), surcoat_tdi 263.14 mW (goal 274.0 mW), judged by sign-off; imaging window 49.44 and 232.29 mW (`make power-imaging`) (runs 99 to 102) | 64.69 and 304.47 mW; 57.64 and 274.22 mW (runs 74, 75) |
 
-The top's clock tree is our own (`flow/scripts/surcoat_tdi/clock_tree.tcl`, design specification, section Clock tree). The builder's tree over the whole 7.6 mm strip had left the top's registers spread over 1.375 ns. Now each clock has a trunk along the strip whose halves are mirror images, with taps under the partitions' clock pins and over eight regions of the top's logic. The builder works only below the taps and the clock gates, and every gated and ungated branch is delayed at its root to the latest branch's mean arrival. On run 67 the top's registers arrived within 0.42 ns of each other, the shift port-register figure fell from 0.847 to 0.259 ns, and hold repair needed 1,626 fewer delay cells (`runs/r19_designed_top_clock_tree.rst`). In release 1.1 the builder's trees below the taps and in the partition are sized for their loads (`flow/scripts/clock_sizing.tcl`, `flow/scripts/clock_balance.tcl`), and the top's registers arrive within 0.281 ns of each other (run 100). The top's last two stages repair its extracted routed level and route only the nets they touch: the patch (`5_4_patch`, three rounds, which also gives a scan chain a new first register where the stitched one is clocked too far from the mean) and the last ECO (`5_5_final_eco`, which also buffers input ports that reach logic directly and loads near their slew limit).
+The top's clock tree is our own (`flow/scripts/surcoat_tdi/clock_tree.tcl`, design specification, section Clock tree). The builder's tree over the whole 7.6 mm strip had left the top's registers spread over 1.375 ns. Now each clock has a trunk along the strip whose halves are mirror images, with taps under the partitions' clock pins and over eight regions of the top's logic. The builder works only below the taps and the clock gates, and every gated and ungated branch is delayed at its root to the latest branch's mean arrival. On run 67 the top's registers arrived within 0.42 ns of each other, the shift port-register figure fell from 0.847 to 0.259 ns, and hold repair needed 1,626 fewer delay cells (`runs/r19_designed_top_clock_tree.rst`). In release 1.1 the builder's trees below the taps and in the partition are sized for their loads (`flow/scripts/clock_sizing.tcl`, `flow/scripts/clock_balance.tcl`), and the top's registers arrive within 0.281 ns of each other (run 100). The top's last two stages repair its extracted routed level and route only the nets they touch: the patch (`5_4_patch`, three rounds, which also gives a scan chain a new first register where the stitched one is clocked too far from the mean) and the last ECO (`5_5_final_eco`, which also buffers input ports that reach logic directly, loads near their slew limit, and register clock pins over 95% of the clock report's 150 ps).
 
 ## Known weaknesses
 
